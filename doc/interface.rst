@@ -244,6 +244,8 @@ starts a new reduction.
 
 Within one issue, the entries are taken in link order 0 to 3 for the count and
 the mask.
+Every last flag counts, a repeated one too, so that a broken source rule never
+keeps a slot from completing.
 Each of these sets the slot's error bit, which leaves with the result in
 ``egr_head`` and sets the completion error bit in ERROR:
 
@@ -256,7 +258,8 @@ Aborting a slot
 
 Writing 1 to the abort bit of ``SLOT_CONTROL`` aborts the slot.
 If the slot has a reduction in progress, the engine issues a complete flag for
-it with no operands, and the result leaves with its error bit set.
+it with no operands, the result leaves with its error bit set, and the
+completion error bit in ERROR is set.
 In every case the slot is disarmed: each later entry for it is issued alone
 with the discard flag and sets the discard bit in ERROR, until software arms
 the slot again by writing 1 to the arm bit of ``SLOT_CONTROL``.
