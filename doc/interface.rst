@@ -37,9 +37,10 @@ high.
 The compute domain's registers are held in reset up to and including edge 4,
 and update normally from edge 5 on.
 The link ends are held quiet a little longer, so that every router and the
-egress receiver can leave reset first: ``ingL_valid`` and ``egr_credit`` are
-ignored up to and including edge 16 and sampled from edge 17 on, and
-``ingL_credit`` is first high in the cycle after edge 17.
+egress receiver can leave reset first.
+``ingL_valid`` and ``egr_credit`` are ignored up to and including edge 16 and
+sampled from edge 17 on, and ``ingL_credit`` is first high in the cycle after
+edge 17.
 
 The compute reset has these effects:
 
@@ -73,8 +74,9 @@ register.
 The minimum length of the fabric reset is 8 cycles of ``hclk`` and 8 cycles of
 ``clk``, whichever is longer.
 
-A fabric reset alone leaves the compute domain running: slots, queues, credits
-and registers keep their state, and traffic on the links goes on.
+A fabric reset alone leaves the compute domain running.
+Slots, queues, credits and registers keep their state, and traffic on the
+links goes on.
 A register write whose request had already reached the compute side completes
 there, because the request's address, data and direction are held stable
 through the fabric reset.
@@ -165,8 +167,8 @@ Stall
 The engine holds a registered stall, high in every cycle in which it holds no
 egress credit.
 While the stall is high, the issue stage and every later pipeline stage hold
-their contents in every lane: no flit is taken out of a queue, no slot is
-updated and no result moves.
+their contents in every lane.
+No flit is taken out of a queue, no slot is updated and no result moves.
 Capture, queue writes and ingress credit returns for entries that were already
 read go on.
 A result that reaches the egress register while the engine holds no credit
@@ -184,8 +186,8 @@ It then issues, together, the oldest entry of every link whose oldest entry is
 for that same slot.
 Entries of other slots wait.
 An entry whose slot is ``SLOTS`` or more, or whose slot has been aborted and
-not yet armed again, is issued alone with a discard flag: it is taken out of
-the queue and its credit returned, and nothing is added.
+not yet armed again, is issued alone with a discard flag.
+It is taken out of the queue and its credit returned, and nothing is added.
 
 Every lane converts each issued FP32 element to an exact 320-bit two's
 complement integer whose least significant bit weighs 2^-149, adds the four
@@ -223,9 +225,9 @@ NaN flag, or both infinity flags        0x7FC00000 (canonical quiet NaN)
 -infinity flag alone                    0xFF800000
 value exactly zero                      0x00000000 (+0)
 magnitude below 2^-126                  the exact subnormal
-other                                   nearest FP32, ties to even; a magnitude
-                                        that rounds to 2^128 or more gives
-                                        infinity of its sign
+other                                   nearest FP32, ties to even, and a
+                                        magnitude that rounds to 2^128 or more
+                                        gives infinity of its sign
 ======================================  =========================================
 
 Completion
@@ -311,7 +313,8 @@ Offset    Register           Access  Reset        Fields
 
 Offsets for slots s at or above ``SLOTS`` are not listed.
 A ``SLOT_EXPECT`` write of 0 or of more than 64 gives ERROR.
-Writing 1 to an ERROR bit clears it; a flag raised in the same cycle wins.
+Writing 1 to an ERROR bit clears it.
+A flag raised in the same cycle as the clear wins.
 ``irq`` is high while any ERROR bit is set, a few cycles of each clock later.
 
 Every access, read or write, crosses to the compute domain through the
@@ -346,8 +349,8 @@ irq                  out        error summary, in the ``hclk`` domain
 
 A transfer is accepted when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY.
-ERROR is the usual two-cycle response: ``hresp`` high with ``hreadyout`` low,
-then ``hresp`` and ``hreadyout`` high.
+ERROR is the usual two-cycle response, with ``hresp`` high and ``hreadyout``
+low in the first cycle and both high in the second.
 A transfer that is waiting on the bridge when the compute side leaves ready
 ends with ERROR, and may or may not have taken effect.
 

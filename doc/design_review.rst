@@ -1,0 +1,230 @@
+Taffrail-RRE design review
+==========================
+
+The plan of the engine was reviewed before any design work, by reading it
+against the requirements alone.
+Each finding is a concrete case worked through the plan, and only faults
+that could be shown are listed.
+The plan was then fixed, and each fix below is part of *Taffrail-RRE
+specification* and *Taffrail-RRE interface*.
+No requirement was eased.
+The runs named ``test=...`` are the runs of the testbench (see *Taffrail-RRE
+specification*, section Verification and sign-off).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Link 0 sends F0 in cycle 0 and F1 in cycle 1. With the write command
+       registered twice before the queue write, the entry is written from a
+       capture register that F1 has already overwritten, so the entry of F0
+       holds the payload of F1.
+     - serious
+     - The registered valid of each link, taken with its credit check, is the
+       write command. Each tile registers it in cycle 1 and writes the entry
+       at the end of cycle 2 from its second capture register.
+     - ``test=workload`` and ``test=backpressure`` with back-to-back flits,
+       checked bit-exact, and flat timing of the write command
+   * - R2
+     - With one egress credit, slots 0 and 1 complete in consecutive issues.
+       Slot 1 reaches the egress register after the last credit is used, and
+       with ``egr_valid`` taken from that register it leaves again in every
+       stalled cycle. A credit taken from a held shadow stage repeats in the
+       same way and overflows the queue.
+     - serious
+     - ``egr_valid`` is the egress valid register while the stall is low, and
+       a flit counts as sent only with ``egr_valid`` high. Ingress credits
+       come from a pending-credit counter that counts only reads with the
+       stall low.
+     - ``test=backpressure``, whose receiver model fails on a flit beyond its
+       credits or a repeated result, and whose router models fail on a queue
+       overflow or an excess credit
+   * - R3
+     - Read as filling the low bits, the sign fill of the converter makes -1.0
+       wrong by 2^126 - 1 LSBs, and 1.0 + (-1.0) rounds to 0x34000000.
+     - minor
+     - The bits below the shifted value are zero and the bits above it copy
+       its sign.
+     - ``test=special``, with opposite pairs that must give +0
+   * - R4
+     - ``rst_n`` is asserted in mid-traffic with no egress credit. The stall
+       keeps the pipeline gates closed, so the reset never reaches the slots,
+       flags and valid bits behind them. After the reset, a slot that held
+       1.5 returns 2.5 for a true 1.0.
+     - serious
+     - Every clock gate is open while its local reset is asserted, the mirror
+       registers of the strip take the delayed reset of the tiles, and the
+       minimum length of the compute reset covers its synchronizer, the reset
+       pipeline and the deepest pipeline.
+     - ``test=compute_reset``, followed by an exact reduction, and the
+       four-state Icarus run
+   * - R5
+     - An AHB read is waiting when ``rst_n`` is held for 200 cycles, and after
+       the reset each side waits for the other for ever. In another case a
+       fabric reset in the request phase of a write to ``SLOT_EXPECT[2]``
+       clears the address and data while the compute side samples them.
+     - serious
+     - Compute-ready crosses into ``hclk``. An access gets ERROR while it is
+       low, and a waiting access ends with ERROR when it falls. The request
+       registers have no reset, a side leaving reset waits for the handshake
+       line of the other side to be low, and the minimum length of each reset
+       covers one handshake round trip.
+     - ``test=compute_reset``, ``test=fabric_reset`` and
+       ``test=bridge_reset``, each reset at each phase of a read and of a
+       write, with an access in the first cycle after it
+   * - R6
+     - The egress receiver has granted 4 credits when ``rst_n`` is asserted
+       alone. The count of the engine returns to zero while the receiver still
+       counts 4 as held, so it never grants again and the stall stays high. A
+       router holding 3 unused credits receives 8 more and sends 11 flits.
+     - serious
+     - The compute reset also resets the link ends of the routers and of the
+       egress receiver, as an integration rule. Flits in flight are lost.
+     - ``test=compute_reset``, with the link models reset by ``rst_n``,
+       resuming to exact results
+   * - R7
+     - With 40 last flags counted, a write of 32 to ``SLOT_EXPECT`` leaves the
+       slot waiting for ever, and so do 0 and values above 64. A second last
+       flag from rank 5 takes the count from 62 to 65, which either hangs or
+       completes the slot without rank 63, whose late flits then corrupt the
+       next reduction.
+     - serious
+     - The expected count is copied at the first contribution, and only 1 to
+       64 is accepted. Completion is at or past the expected count. A 64-bit
+       rank mask flags a second last flag or a contribution after the last,
+       the error leaves in ``egr_head``, and a register write can abort a busy
+       slot.
+     - ``test=protocol`` and ``test=registers``, which check the error bit,
+       that nothing hangs and that the next reduction is exact
+   * - R8
+     - After reset the eight initial credits go out in cycles R to R+7, while
+       the credits of the first flits fall due in R+6 and R+7 on the same
+       line. Two credits are lost.
+     - minor
+     - The pending-credit counter of R2, which the reset loads with CREDITS.
+     - ``test=compute_reset`` and ``test=both_resets``, which check full rate
+       after reset and never more than CREDITS credits at a router
+   * - R9
+     - Errors are flagged in the ``clk`` domain while ``irq`` is an ``hclk``
+       output, and the bridge moves data only on request.
+     - minor
+     - A sticky error summary crosses into ``hclk``, drives ``irq`` and is
+       cleared through the bridge.
+     - ``test=protocol``, which checks that ``irq`` rises and clears
+   * - R10
+     - About 5,750 scan flip-flops at 0.3645 um2 take 2,096 um2, half of a 47
+       by 155 um core at 58%. With the other cells the tile is at 60% after
+       synthesis and at 64 to 68% after the clock tree, hold buffers and
+       repair.
+     - serious
+     - The core is sized from its flip-flops, near 8,300 um2 (50 by 170 um),
+       and the die near 1,010 by 180 um. The clock and stall figures follow
+       from that outline.
+     - the first synthesis record in ``runs/``, with cells, flip-flops and
+       area, and the utilization script on the final tile
+   * - R11
+     - The gates of the tiles are clocked near 420 ps against 595 ps at the
+       strip registers, a lead of 175 ps and not 100. Clock to output of
+       SDFHx1 and the gate setup take about 160 ps and not 95. The fanout in
+       the tile keeps about 250 ps and not 445, so the tile could sign off and
+       still fail flat timing by 190 ps.
+     - serious
+     - The stall register is clocked from an early tap (see R17), the stall
+       table is corrected, the constraints of the tile allow the stall 250 ps
+       from its pin to the last gate enable, and hold to tile 0 is checked at
+       FF.
+     - the constraints of the tile, and flat timing of the stall path into
+       every tile, setup at SS and hold at FF
+   * - R12
+     - The split books 30 + 60 ps of skew, while 5% derates on about 1,190 ps
+       of unshared clock path add about 60 ps. That gives about 150 ps
+       between the strip and a tile.
+     - serious
+     - Skew is the spread of underated arrival over every compute register at
+       each corner, and OCV is taken in the timing checks. The branch to the
+       strip leaves the trunk as late as the floorplan allows.
+     - the skew and insertion script at each corner
+   * - R13
+     - The write and issue commands and the reset cross the row from strip
+       registers to tile registers with no input constraint on the tile.
+     - minor
+     - Each has a row in the constraints of the tile.
+     - the constraints of the tile, and flat timing
+   * - R14
+     - After clock to output, setup, uncertainty, in-tile skew and derate, a
+       stage keeps about 880 ps and not 1,000. The normalize stage comes
+       nearest.
+     - minor
+     - Stages are planned at 850 ps, and the spare fourteenth cycle is kept
+       for normalize.
+     - placed timing of the tile by stage in ``runs/``
+
+Second review
+-------------
+
+A second review of the fixed plan found five more cases, by reading alone,
+with nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - After an abort, flits of the old reduction that arrive late are added
+       to the next reduction on the slot, whose result is then wrong with no
+       error bit.
+     - serious
+     - An aborted slot is disarmed. Its entries are discarded and set bit 5
+       (discard) of ERROR until software arms the slot again by bit 1 of
+       ``SLOT_CONTROL``, after the sources have stopped and drained (see
+       *Taffrail-RRE interface*, section Aborting a slot).
+     - ``test=protocol``
+   * - R16
+     - Credits sent around the release of the compute reset, while a link end
+       is still in reset, can be lost for good and hang the engine.
+     - serious
+     - The link ends follow a fixed reset timing. They must be out of reset by
+       edge 16, the engine samples the links from edge 17 and it returns its
+       first credit in the cycle after edge 17 (see *Taffrail-RRE interface*,
+       section Compute reset).
+     - ``test=compute_reset`` and ``test=both_resets``
+   * - R17
+     - The early clock tap of R11 puts the stall register near 420 ps while
+       the other compute registers are near 595 ps, which breaks the 100 ps
+       skew limit.
+     - serious
+     - The stall register is clocked near 505 ps and every other compute
+       register between 505 and 595 ps. This keeps about 75 ps of slack on the
+       stall path and a spread of 90 ps.
+     - Not covered yet, because the clock tree is not built. The skew and
+       insertion script and flat timing of the stall path cover it at the
+       first full pass.
+   * - R18
+     - An AHB write in the first cycle after ``hresetn`` rises is lost, while
+       the slave answers OKAY.
+     - serious
+     - The address-phase registers of the slave have no reset and load
+       whenever ``hready`` is high. A captured access is held with wait states
+       until the synchronized fabric reset ends, and is then performed.
+     - ``test=fabric_reset``
+   * - R19
+     - A compute reset during a register read can return corrupted data with
+       an OKAY response.
+     - serious
+     - The read-data register of the bridge has no reset and loads only when
+       the compute side performs an access.
+     - ``test=bridge_reset``

@@ -1,0 +1,723 @@
+Taffrail-RRE specification
+==========================
+
+Taffrail-RRE is the reproducible FP32 reduction engine of one processor
+quadrant.
+Cores send vector contributions to it over four credit-based ingress links,
+and it returns each finished sum as one 512-bit flit on a credit-based egress
+link.
+Each FP32 operand is converted to an exact 320-bit two's complement integer
+whose least significant bit (LSB) weighs 2^-149.
+Because all partial sums are exact, the result does not depend on the order in
+which the contributions arrive.
+The engine is a row of 16 lane tiles, one for each 32-bit element of a flit,
+with the top's own logic in a strip at the west end.
+It is built in ASAP7 and runs at 850 MHz.
+
+What you see at the ports and registers is specified in *Taffrail-RRE
+interface*.
+The constraints derived from this specification are given in *Timing
+budgets*.
+
+Levels and sizes
+----------------
+
+The engine has two levels.
+The tile is hardened once and placed 16 times.
+
+=========  ======  ==================  =================================================
+Level      Copies  Planned cells       Contents
+=========  ======  ==================  =================================================
+rre_tile   16      28,000              one lane: its slice of the four link queues,
+                                       four converters, the adder tree, the slot
+                                       accumulators, normalize and round, the egress
+                                       register and the refill stage
+rre_top    1       14,000 of its own   link control, scheduler, completion counters,
+                                       stall, egress control, the AHB-Lite slave and
+                                       registers, clock and reset logic, and scan
+=========  ======  ==================  =================================================
+
+rre_top instantiates rre_tile with no parameter override.
+Both levels take their sizes from the package ``rre_pkg``.
+
+=========  =====  ========  ===================================================
+Parameter  Value  Range     Meaning
+=========  =====  ========  ===================================================
+SLOTS      4      2 to 5    accumulator slots per lane
+CREDITS    8      fixed     queue entries per ingress link
+=========  =====  ========  ===================================================
+
+SLOTS is the main lever on the size of the tile, because each slot adds a
+320-bit accumulator and its flags to each lane.
+The first synthesis counts cells with SLOTS = 4, and SLOTS is then set within
+its range to come nearest 28,000 cells a tile.
+If no setting comes near, the planned size in this specification is corrected.
+No logic is added or removed to reach a size.
+Throughput is the same at any slot count.
+CREDITS follows from the credit loop (see Flow control).
+
+Clocks and modes
+----------------
+
+=====  ======  ========  ==========================================================
+Clock  Port    Period    Registers
+=====  ======  ========  ==========================================================
+clk    clk     1.176 ns  the compute domain, which is all tiles and the strip
+                         except the AHB-Lite side
+hclk   hclk    2.0 ns    the fabric domain, which is the AHB-Lite slave, its half
+                         of the register bridge and the ``irq`` register
+=====  ======  ========  ==========================================================
+
+The two clocks are asynchronous to each other.
+Both must run while either reset is asserted.
+
+=====  =========================  ===============
+Mode   Clocks                     Case analysis
+=====  =========================  ===============
+func   clk 1.176 ns, hclk 2.0 ns  ``scan_en`` = 0
+shift  clk and hclk 10 ns         ``scan_en`` = 1
+=====  =========================  ===============
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each signal that crosses between the clocks, and each reset input, passes a
+two-flop synchronizer in the module ``rre_sync``.
+Its two stages are the registers ``stage1_q`` and ``stage2_q``.
+
+==================  ===========  ======  ==============================================
+Signal              From         Into    Notes
+==================  ===========  ======  ==============================================
+compute reset       ``rst_n``    clk
+fabric reset        ``hresetn``  hclk
+bridge request      hclk         clk     address, data and direction held stable
+                                         while the request is high
+bridge acknowledge  clk          hclk    read data held in a register without reset
+compute-ready       clk          hclk    low while the compute domain is in reset
+error summary       clk          hclk    sticky, drives ``irq``, cleared through
+                                         the bridge
+==================  ===========  ======  ==============================================
+
+The register bridge is a four-phase request and acknowledge handshake.
+The fabric side loads the address, write data and direction into registers
+that have no reset, and holds them while its request is high.
+A request that the compute side has already seen therefore stays valid through
+a fabric reset.
+The compute side performs the access and loads its read-data register, which
+also has no reset and loads only when the compute side performs an access.
+Data that a completed read has left there cannot be changed by a compute reset
+before the fabric side takes it.
+
+While compute-ready is low, the slave answers all accesses with ERROR and
+starts no handshake.
+An access that is waiting on the bridge when compute-ready falls ends with
+ERROR.
+After either reset, a side waits until the handshake line of the other side is
+low before it starts an access.
+
+The address-phase registers of the slave have no reset and load in each
+cycle with ``hready`` high.
+An access whose address phase comes in the first cycle after ``hresetn``
+rises is therefore captured.
+The slave holds it with wait states until the synchronized fabric reset has
+ended, and then performs it.
+
+Pipeline
+--------
+
+Take a flit that is at the ingress pins in cycle 0.
+Each entry of the table below is the register that is loaded at the end of
+that cycle.
+
+=======  ==========================================  ==================================================
+Cycle    Strip                                       Tile k
+=======  ==========================================  ==================================================
+0        valid and header of each link, and the      lane k of the payload of each link
+         write command
+1        header queue                                write command register, second capture register
+2        scheduler choice, into the issue register   queue entry, written from the second capture
+                                                     register
+3        issue command, across the row               issue register
+4        shadow pipeline, and the credit register    queue read into the operand register, which frees
+         of the link                                 the entry
+5                                                    converters
+6                                                    tree, port 0 + 1 and port 2 + 3
+7                                                    tree, the pair
+8                                                    slot accumulate, or accumulate and drain
+9 to 11                                              absolute value, leading-one search and shift,
+                                                     round
+12       egress valid and egress header              egress register
+=======  ==========================================  ==================================================
+
+The credit for the entry is at the ``ingL_credit`` pin in cycle 5 at the
+earliest, and the result is at the egress pins in cycle 13.
+The specification allows 14 cycles from a flit that carries a last
+contribution to its result at the egress pins.
+The spare cycle is kept for one more stage where timing needs it, most likely
+in normalize, and no stage is added beyond it.
+
+Each stage is planned for about 850 ps of logic (see Budgets).
+The write and issue commands leave strip registers, cross about 900 um of the
+row and are registered in each tile.
+The stall is the only signal that crosses the row and then drives logic in
+the same cycle.
+
+Flow control
+------------
+
+Ingress
+~~~~~~~
+
+Each link has CREDITS queue entries.
+The header of an entry is held in the header queue of the strip, and its
+payload as a 32-bit slice in each tile.
+The write command of a link is its registered valid taken together with
+whether the link has a credit outstanding.
+A flit that arrives with no credit outstanding is written nowhere and sets the
+overrun bit of its link in ERROR.
+
+Each link has a pending-credit counter, which the compute reset loads with
+CREDITS.
+The counter counts the entries that the tiles read while the stall is low, less
+the credits already sent.
+A read counts in the cycle in which it happens, so the credit register can send its credit in
+the next one.
+The link returns one credit a cycle (a one-cycle pulse on ``ingL_credit``)
+while the count is not zero.
+A credit therefore leaves no earlier than the cycle after the tiles read the
+entry, and no queue holds more than CREDITS flits.
+
+The credit loop sets CREDITS.
+A flit sent in cycle 0 returns its credit in cycle 5, and a router that sends
+in the cycle after it samples a credit uses it in cycle 6.
+One credit thus comes round in 6 cycles.
+Eight entries keep a link at one flit a cycle and leave the router 2 cycles
+of slack.
+
+Scheduler
+~~~~~~~~~
+
+In each cycle without the stall, the scheduler looks at the head of each
+link's queue.
+Starting from the link after the one it chose last, it takes the first link
+with an entry and that entry's slot.
+It then issues, together, the heads of all links whose head is for that slot.
+The other heads wait.
+With all four links sending the same slot sequence, as in the sustained
+workload, one flit of each link issues in each cycle, which is 64 operands
+a cycle.
+
+A head whose slot is SLOTS or more, or whose slot is disarmed, is issued alone
+with a discard flag.
+The tiles then free the entry without adding it, and its credit is returned.
+An illegal slot sets the illegal-slot bit of ERROR, and a disarmed slot sets
+the discard bit.
+
+Completion
+~~~~~~~~~~
+
+Each slot has a counter of last flags, a 64-bit mask of the ranks that have
+sent their last flag, and an expected count.
+The expected count is copied from the register ``SLOT_EXPECT`` of the slot
+when its first contribution issues, so a write to that register changes only
+the next reduction.
+An issue that brings the count to the expected count or past it carries the
+complete flag.
+
+A second last flag from one rank, a contribution from a rank after its last
+flag, or a count that passes the expected count sets the error bit of the
+slot.
+That bit leaves with the result in ``egr_head``.
+The engine flags a broken source rule and never hangs because of one.
+The source rules are given in *Taffrail-RRE interface*, section Source rules.
+
+Drain
+~~~~~
+
+At the accumulate stage, a complete issue adds its sum, sends the new value to
+the round pipeline and clears the slot, all in one cycle.
+A flit of the next reduction can therefore hit the slot in the next cycle.
+The slot accumulate is held to one cycle for the same reason, so that
+back-to-back flits to one slot need no forwarding.
+
+Stall
+~~~~~
+
+The strip holds a registered stall, which is high in every cycle in which the
+egress credit count is zero.
+While it is high, all pipeline registers hold their values.
+These are the issue register and shadow pipeline of the strip, and in each
+tile the registers from the issue register to the egress register, the slots
+and their flags included.
+The stall does not stop capture, queue writes, header writes, credit counting
+or the refill stage.
+
+A result that reaches the egress register with no credit left waits there,
+held by the stall, until a credit returns, so the pipeline needs no skid
+buffer.
+
+The stall must freeze the strip and all tiles in the same cycle.
+The strip counts ingress credits and follows the tiles through its shadow
+pipeline on the assumption that they move together, and a tile that saw the
+stall a cycle late would free an entry that the strip never counted.
+The stall reaches the clock-gate enable of each pipeline register within the
+cycle, which is why its path has a budget of its own (see Budgets).
+The strip keeps a copy of the stall for its own logic, so that the stall
+register that drives the bus loads only the tile pins.
+
+Egress
+~~~~~~
+
+The egress registers of the tiles drive lane k of ``egr_data`` on the south
+edge, and the shadow pipeline of the strip drives ``egr_head`` in the same
+cycle.
+``egr_valid`` is high when the egress register holds a result and the stall
+is low.
+A result held by the stall is therefore sent once, in the first cycle with a
+credit.
+A flit is sent, and takes one credit, only in a cycle with ``egr_valid`` high,
+and each cycle with ``egr_credit`` high returns one credit.
+The engine holds no egress credit after reset, and it counts up to the 16
+unused credits that the receiver may hold at the engine.
+
+Aborting a slot
+~~~~~~~~~~~~~~~
+
+A write of the abort bit of ``SLOT_CONTROL`` aborts a slot.
+If the slot has a reduction in progress, the strip issues a complete flag for
+it with no operands, and the result leaves with its error bit set.
+The slot is disarmed in either case.
+Each later entry for it is issued alone with the discard flag and sets the
+discard bit (bit 5) of ERROR, until software arms the slot again by the arm bit
+(bit 1) of ``SLOT_CONTROL``.
+This keeps late flits of the aborted reduction out of the next one, so software
+should arm the slot only after the sources have stopped and their flits have
+drained.
+The exact cycle rules are given in *Taffrail-RRE interface*, section Aborting
+a slot.
+
+Arithmetic
+----------
+
+A converter maps the exponent field e and fraction f of an operand to an
+integer in LSB units.
+
+=====================  ==================================================
+Operand                Converted value
+=====================  ==================================================
+e = 0                  f
+1 <= e <= 254          (2^23 + f) shifted left by e - 1
+negative, finite       the 25-bit value is negated before the shift
+e = 255                zero, and one of the flags NaN, +infinity or
+                       -infinity is raised
+=====================  ==================================================
+
+The bits below the shifted value are zero and the bits above it copy its
+sign, so no 320-bit negation is needed.
+The tree and the slot add modulo 2^320.
+Each slot keeps its three flags beside the 320-bit value, and the drain takes
+them to the round pipeline.
+
+The width follows from the largest finite operand, (2^24 - 1) shifted left by
+253, which is just under 2^277 LSBs.
+A sign bit and 42 bits of headroom bring that to 320 bits.
+The sum is exact while it stays below 2^319 LSBs, which takes more than 2^42
+contributions of the largest magnitude to one slot.
+
+Rounding is to nearest, ties to even.
+A magnitude that rounds to 2^128 or more gives infinity of its sign, an exact
+zero gives +0, and subnormal results are exact.
+The results for the flags are listed in *Taffrail-RRE interface*, section
+Rounding.
+
+Resets
+------
+
+==============  ===========  ======  ===========================================
+Reset           Port         Domain  Minimum length
+==============  ===========  ======  ===========================================
+compute reset   ``rst_n``    clk     16 cycles of clk and 6 cycles of hclk,
+                                     whichever is longer
+fabric reset    ``hresetn``  hclk    8 cycles of hclk and 8 cycles of clk,
+                                     whichever is longer
+==============  ===========  ======  ===========================================
+
+Both resets are active low.
+Each is synchronized in the domain it resets and is synchronous after
+that, because the scan flip-flops of the kit have no asynchronous reset.
+
+Compute reset
+~~~~~~~~~~~~~
+
+After its synchronizer, the compute reset passes a two-stage register
+pipeline of equal depth to all tiles.
+The registers of the strip that mirror the tiles (the shadow pipeline, the
+header queues and the credit return) take the same delayed reset.
+All of the compute domain therefore leaves reset in the same cycle, and the
+tiles and the strip move in lockstep.
+Every clock gate is open while its local reset is asserted, so a stall
+cannot block a reset.
+
+A compute reset alone clears all slots and queues, loses all flits in the
+engine, returns the registers to their reset values and clears ERROR.
+The engine then owes each link CREDITS credits and holds no egress credit.
+The fabric side sees the compute side as not ready and answers all accesses
+with ERROR.
+The refill stage is not reset.
+You can find the cycle-by-cycle rules, counted from the first edge at which
+``rst_n`` is sampled high, in *Taffrail-RRE interface*, section Compute reset.
+
+The compute reset also resets the link ends of the four routers and of the
+egress receiver.
+This is an integration rule, and the link models of the testbench follow it.
+The engine ignores its link inputs up to and including edge 16, so that the
+link ends can leave reset first.
+
+The minimum length covers the synchronizer, the reset pipeline to the tiles
+and the deepest pipeline, which is 16 cycles of clk.
+It must also last until the fabric side has seen compute-ready fall, so that
+an access waiting on the bridge ends with ERROR and the handshake starts
+afresh, which takes 6 cycles of hclk.
+At the functional periods the clk term governs (18.8 ns against 12 ns).
+
+Fabric reset
+~~~~~~~~~~~~
+
+The fabric reset resets the AHB-Lite slave, the fabric half of the register
+bridge and the ``irq`` register.
+A fabric reset alone leaves the compute domain running, and traffic on the
+links goes on.
+A register write whose request has already reached the compute side completes
+there.
+
+The minimum length covers the synchronizer and one handshake round trip of
+the bridge, so that a handshake in progress has ended on both sides when the
+slave leaves reset.
+That is 8 cycles of hclk and 8 cycles of clk, and at the functional periods
+the hclk term governs (16 ns against 9.4 ns).
+
+Ports during reset
+~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+================  ==================================================================
+Port              Behaviour while the logic behind it is in reset
+================  ==================================================================
+ingress links     ``ingL_valid`` is ignored up to and including edge 16, and no
+                  credit is returned before the cycle after edge 17
+egress link       ``egr_valid`` is low, and ``egr_credit`` is ignored up to and
+                  including edge 16
+AHB-Lite          during a compute reset, each access gets ERROR while
+                  compute-ready is low
+AHB-Lite          during a fabric reset, ``hreadyout`` is high, and an access in
+                  the first cycles after ``hresetn`` rises waits until the slave
+                  is out of reset
+refill stage      not reset, and its data moves in every cycle
+================  ==================================================================
+
+Scan
+----
+
+Scan is full.
+Every flip-flop is a scan flip-flop except the first stage of each
+synchronizer.
+Each clock gate is the ICG cell of the kit behind the wrapper
+``rre_clock_gate``, with its test enable on ``scan_en``, so all registers
+shift.
+A chain stays in one clock domain, and all scan ports are on the west edge of
+the die.
+
+==============  ======  ===============================================
+Chain           Clock   Registers
+==============  ======  ===============================================
+2k and 2k+1     clk     tile k, for k = 0 to 15
+32              clk     the compute registers of the strip
+33              hclk    the fabric registers of the strip
+==============  ======  ===============================================
+
+That makes 34 chains, shifted at 100 MHz in the shift mode.
+These registers are left out of the chains:
+
+======================  ======  ====================
+Synchronizer            Clock   Register left out
+======================  ======  ====================
+compute reset           clk     ``stage1_q``
+fabric reset            hclk    ``stage1_q``
+bridge request          clk     ``stage1_q``
+bridge acknowledge      hclk    ``stage1_q``
+compute-ready           hclk    ``stage1_q``
+error summary           hclk    ``stage1_q``
+======================  ======  ====================
+
+The second stages (``stage2_q``) are on the chains.
+
+Floorplan
+---------
+
+The die is about six times as wide as it is tall.
+The strip sits at the west end and the 16 tiles stand east of it in one row,
+tile 0 next to the strip, all in R0 orientation.
+The west edge of each tile therefore faces the strip.
+The channels between neighbours are 12 um wide at most and hold only the
+repeaters and clock buffers of the top.
+
+Inside a tile the data flows from north to south.
+Capture and the queues are placed under the north edge, the converters and
+the tree in the upper middle, the slots in the middle, round under them and
+the egress registers on the south edge.
+The refill register sits at mid-height.
+
+Tile size
+~~~~~~~~~
+
+Tile utilization is the area of all placed cells except fill and decap,
+divided by the core area of the tile, in the final layout.
+The target is 58%.
+The first cut sizes the core from its flip-flops and cells.
+
+=============================================================  ============
+Item                                                           Area
+=============================================================  ============
+5,750 scan flip-flops (SDFHx1) at 0.3645 um2                   2,096 um2
+22,250 other cells at about 0.10 um2                           2,225 um2
+the tile at synthesis                                          4,321 um2
+clock tree, hold buffers and repair, about 12% more            4,840 um2
+core at 58% utilization                                        8,344 um2
+=============================================================  ============
+
+A core near 8,300 um2 is, for example, 50 by 170 um.
+The die is then 40 um of strip, 16 tiles of 50 um and seventeen 10 um
+channels (one west of each tile and one at the east edge), which is
+1,010 um.
+Its height is the tile's 170 um and 5 um above and below, which is 180 um.
+All of these sizes are the first cut, and the first synthesis corrects them.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Each top pin sits straight over or under the tile pin that it connects to,
+and lane k of each bus is over or under tile k.
+The control pins of each link are over or under the strip.
+You can find the port lists in *Taffrail-RRE interface*.
+
+=====  ==============================================  =====  =====
+Edge   Tile pins                                       Count  Layer
+=====  ==============================================  =====  =====
+north  ``ing0_data`` to ``ing3_data`` (32 bits each),  164    M5
+       ``refill_out[35:0]``
+south  ``egr_data[31:0]``, ``refill_in[35:0]``         68     M5
+west   clock, reset, stall, write and issue commands,  21     M4
+       scan
+east   none                                            0
+=====  ==============================================  =====  =====
+
+=====  ==============================================  =====
+Edge   Top pins                                        Count
+=====  ==============================================  =====
+north  ingress links, ``refill_out``                   2,672
+south  egress link, ``refill_in``                      1,094
+west   clocks, resets, AHB-Lite, ``irq``, scan         188
+east   none                                            0
+=====  ==============================================  =====
+
+Tiles route on M1 to M5.
+The top routes signals on M1 to M7, and over the tiles only on M6 and M7.
+
+Clock structure
+---------------
+
+``clk`` enters at the west edge at mid-height.
+A balanced tree of top buffers in the channels, on M6 and M7 with double
+width and double spacing, reaches the clock pin of each tile at mid-height on
+its west edge.
+About 970 um of wire to the far tile costs near 370 ps at SS with SLVT
+buffers.
+The tree inside a tile must therefore stay within 200 ps, with its clock gates
+one buffer level below the pin, which puts the gates near 420 ps.
+
+The branch to the strip leaves the shared trunk as late as the floorplan
+allows.
+This keeps most of the clock paths that the stall and the commands cross
+common to launch and capture.
+The registers of the strip hang on a branch of equal delay to the tiles.
+``hclk`` has a local tree in the strip.
+
+Clock skew is the spread of clock arrival, without derates, over every
+compute-domain register of the array, the strip and all 16 tiles included, at
+each corner.
+It must be 100 ps at most.
+OCV is taken in the timing checks themselves and not in the skew.
+The insertion delay from the ``clk`` pin to any register must be 595 ps at
+most at SS.
+
+The stall register that drives the bus is clocked from an early tap near
+505 ps, and every other compute register, the copy of the stall included,
+between 505 and 595 ps.
+This keeps the spread at 90 ps, inside the skew limit, and leaves the stall
+path about 75 ps of slack (see Budgets).
+A stall register clocked near the 420 ps of the gates would make the skew
+about 175 ps.
+
+Broadcast bus
+-------------
+
+The stall, the write and issue commands and the reset of the tiles form one
+bus of 15 nets (``stall``, ``write_valid[3:0]``, ``issue_valid[3:0]``,
+``issue_slot[2:0]``, ``issue_complete``, ``issue_discard`` and ``rst_n``).
+It leaves the east side of the strip on M6 and runs east over the tiles, with
+a repeater in every second channel and a short branch into the west edge of
+each tile.
+On the way to tile 15, about 950 um from the strip, the bus passes 16
+channels and therefore 8 repeater stages.
+
+Power grid
+----------
+
+Each tile has M1 and M2 rails and M5 straps, and exports the straps as its
+supply pins.
+The top has a mesh on M8 and M9, which is joined to the M5 straps of the
+tiles by via stacks where its M8 straps cross them.
+The supply enters from bumps, which are modeled as one source point for each
+rail every 50 um on the M9 straps.
+
+The static IR drop limit is 3% on each rail.
+Because the drops of the two levels add, the limit is split into 2% for the
+top and 1% for each tile.
+
+Budgets
+-------
+
+All figures here are first-cut estimates at SS with OCV.
+Flat timing across both levels shows the real slack.
+
+Stall path
+~~~~~~~~~~
+
+The stall path runs from the stall register in the strip to a clock-gate
+enable in tile 15.
+The stall register is clocked near 505 ps and the gates of the tile near
+420 ps, so the capture clock leads by about 85 ps.
+
+=================================================================  ======
+Item                                                               ps
+=================================================================  ======
+period                                                             1,176
+setup uncertainty                                                  -35
+clock derates, 5% of the launch and capture clock paths beyond     -45
+their common part
+lead of the capture clock (505 ps against 420 ps)                  -85
+clock to output of the stall register (SDFHx1) and setup of the    -160
+gate
+left for wire, repeaters, tile fanout and enable logic, before     851
+the data derate
+=================================================================  ======
+
+The wire to tile 15 is about 950 um of M6 with a BUFx12f in every second
+channel, at about 60 ps a stage.
+Eight stages come to about 480 ps.
+The constraints of the tile allow the stall 250 ps from its pin to the last
+gate enable, which makes 730 ps.
+The 5% data derate on about 890 ps of data path takes about 45 ps, which
+leaves about 75 ps of slack.
+Hold from the stall register to tile 0 is checked at FF.
+
+Command paths
+~~~~~~~~~~~~~
+
+The write command, the issue command and the reset of the tiles go from
+strip registers to tile registers, both clocked between 505 and 595 ps.
+They need no clock lead term, and have about 950 ps for the same wire.
+Each has a row in the constraints of the tile (see *Timing budgets*).
+
+Stages
+~~~~~~
+
+A stage inside a tile has 1,176 ps less 35 ps of uncertainty, 60 ps of
+in-tile skew and about 160 ps of clock to output and setup, which is 921 ps.
+The data derate takes about 40 ps more, which leaves about 880 ps.
+Stages are planned for 850 ps of logic to keep 30 ps in hand.
+The normalize stage (a 320-bit leading-one search and shift) comes nearest,
+and the spare fourteenth cycle is kept for it.
+
+The slot accumulate is a 4-to-1 slot select and a 320-bit parallel-prefix
+adder, near 550 ps of logic.
+It fits one cycle, which back-to-back hits on one slot need.
+
+Clock and supply split
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  =======================  =================  ========================
+Figure                         Top                      Tile               Total
+=============================  =======================  =================  ========================
+clock insertion at SS,         370 ps                   200 ps             595 ps at most, 25 ps
+``clk`` pin to any register                                                kept in hand
+clock skew across the array    30 ps between tile pins  60 ps in a tile    100 ps at most, 10 ps
+                                                                           kept in hand
+static IR drop, each rail      2%                       1%                 3%
+=============================  =======================  =================  ========================
+
+The port budgets of the die are the input and output delays of the
+specification, counted from the mean clock arrival.
+The port budgets of the tile are derived from this floorplan in *Timing
+budgets*.
+
+Verification and sign-off
+-------------------------
+
+This specification comes first.
+A Python reference model with exact integer arithmetic follows it, and then
+the RTL and the testbench, each by a different author.
+The testbench is self-checking and drives the links as the routers and the
+egress receiver would.
+The tile is tested where it stands, by the testbench of the top.
+
+=======================  =========================================================
+Run                      What it checks
+=======================  =========================================================
+``test=workload``        sustained traffic on all four links, for throughput,
+                         latency and the activity for power
+``test=backpressure``    random egress backpressure, bit-exact, with no flit beyond
+                         the granted credits, no repeated result, no queue overflow
+                         and no excess credit
+``test=special``         special values and rounding ties, and opposite pairs that
+                         must give +0
+``test=slots``           slot mixes and back-to-back hits on one slot
+``test=registers``       AHB-Lite registers and error responses
+``test=protocol``        broken source rules, ``SLOT_EXPECT`` cases, abort, disarm
+                         and arm, and ``irq``
+``test=compute_reset``   a compute reset alone in mid-traffic with no egress credit,
+                         and an access in the first cycle after it
+``test=fabric_reset``    a fabric reset alone at each phase of a read and of a
+                         write, and an access in the first cycle after it
+``test=bridge_reset``    a compute reset during a register read
+``test=both_resets``     both resets together at their minimum length, from a
+                         random state and in each cycle of a bridge transfer
+=======================  =========================================================
+
+The workload run prints ``FIGURE operands_per_cycle X``, the operands
+accepted per cycle between its first and last accepted flit, which must be
+at least 64.
+It also prints ``FIGURE result_latency_cycles N``, the most cycles from a flit
+that carries the completing last flag to its result at the egress pins, which
+must be 14 at most.
+
+Each level has a configuration of the ``signoff`` command, which
+includes the locked limits.
+The command checks the testbench on the RTL and on the netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in both modes at the
+slow and fast corners, electrical limits, the layout, the power grid and
+static IR drop, DRC and LVS.
+
+Scripts of the project check what the command does not measure:
+
+* a scan shift simulation through every chain,
+* a four-state Icarus run in which no control output is unknown after reset,
+* flat timing across both levels, the stall path first and then the
+  command paths,
+* skew and insertion delay across the array at each corner,
+* tile utilization, channel widths and the SLVT share (25% of cells at most),
+* the placed floorplan against this specification, in CI.
+
+You run the whole sign-off with ``make signoff``, which rebuilds both levels
+from a clean checkout and runs the command and these scripts.
