@@ -1,0 +1,127 @@
+# Taffrail-RRE physical flow
+
+THREADS ?= 4
+
+TILE := build/rre_tile
+TOP := build/rre_top
+RTL := rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+COMMON := flow/common.tcl
+
+# Constraints, with what they source
+TILE_SDC := constraints/rre_tile.func.sdc
+TOP_SDC := constraints/rre_top.func.sdc
+TILE_CONSTRAINTS := $(TILE_SDC) $(wildcard constraints/rre_tile.*.sdc) /opt/signoff/sdc.tcl
+TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/rre_top.*.sdc) /opt/signoff/sdc.tcl
+
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -exit
+TOOLS := $(shell yosys -V; openroad -version)
+TILE_ENV := DESIGN=rre_tile OUT=$(TILE) THREADS=$(THREADS) SDC=$(TILE_SDC)
+TOP_ENV := DESIGN=rre_top OUT=$(TOP) TILE_OUT=$(TILE) THREADS=$(THREADS) SDC=$(TOP_SDC)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci clean check-floorplan \
+  tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-abstract \
+  top-synth top-floorplan top-pdn top-gpl top-place
+
+# The checkout is laid anew each session while build/ stays, so a stage follows
+# the content of its inputs, not their dates: each stage depends on a stamp of
+# their hashes, which is rewritten only when one of them changes.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS) threads $(THREADS)"; } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn: $(TILE)/3_pdn.odb
+tile-gpl: $(TILE)/4_1_gpl.odb
+tile-place: $(TILE)/4_place.odb
+tile-abstract: $(TILE)/rre_tile.lef $(TILE)/rre_tile_ss.lib $(TILE)/rre_tile_ff.lib $(TILE)/rre_tile_tt.lib
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-gpl: $(TOP)/4_1_gpl.odb
+top-place: $(TOP)/4_place.odb
+
+# Tile
+$(TILE)/1_synth.sha: flow/synth.tcl $(COMMON) $(RTL) FORCE
+	$(stamp)
+$(TILE)/1_synth.v: $(TILE)/1_synth.sha
+	DESIGN=rre_tile OUT=$(TILE) RTL="$(RTL)" $(YOSYS) -l $(TILE)/logs/1_synth.log -c flow/synth.tcl
+
+$(TILE)/2_floorplan.sha: flow/floorplan_tile.tcl flow/scan.tcl $(COMMON) $(TILE)/1_synth.v $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/2_floorplan.log flow/floorplan_tile.tcl
+
+$(TILE)/3_pdn.sha: flow/pdn_tile.tcl $(COMMON) $(TILE)/2_floorplan.odb FORCE
+	$(stamp)
+$(TILE)/3_pdn.odb: $(TILE)/3_pdn.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/3_pdn.log flow/pdn_tile.tcl
+
+$(TILE)/4_1_gpl.sha: flow/global_place.tcl flow/scan.tcl $(COMMON) $(TILE)/3_pdn.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/4_1_gpl.odb: $(TILE)/4_1_gpl.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/4_1_gpl.log flow/global_place.tcl
+
+$(TILE)/4_place.sha: flow/place.tcl $(COMMON) $(TILE)/4_1_gpl.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/4_place.odb: $(TILE)/4_place.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/4_place.log flow/place.tcl
+
+# Tile abstract, each view in a session of its own
+$(TILE)/abstract.sha: flow/abstract.tcl $(COMMON) $(TILE)/4_place.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/rre_tile.lef: $(TILE)/abstract.sha
+	$(TILE_ENV) VIEW=lef $(OPENROAD) -log $(TILE)/logs/abstract_lef.log flow/abstract.tcl
+$(TILE)/rre_tile_%.lib: $(TILE)/abstract.sha
+	$(TILE_ENV) VIEW=$* $(OPENROAD) -log $(TILE)/logs/abstract_$*.log flow/abstract.tcl
+
+# Top
+$(TOP)/1_synth.sha: flow/synth.tcl $(COMMON) $(RTL) FORCE
+	$(stamp)
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha
+	DESIGN=rre_top OUT=$(TOP) RTL="$(RTL)" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl
+
+$(TOP)/2_floorplan.sha: flow/floorplan_top.tcl flow/scan.tcl $(COMMON) $(TOP)/1_synth.v \
+  $(TILE)/rre_tile.lef $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
+	$(stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/floorplan_top.tcl
+
+$(TOP)/3_pdn.sha: flow/pdn_top.tcl $(COMMON) $(TOP)/2_floorplan.odb $(TILE)/rre_tile_ss.lib FORCE
+	$(stamp)
+$(TOP)/3_pdn.odb $(TOP)/power_sources.toml &: $(TOP)/3_pdn.sha
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn_top.tcl
+
+$(TOP)/4_1_gpl.sha: flow/global_place.tcl flow/scan.tcl $(COMMON) $(TOP)/3_pdn.odb \
+  $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
+	$(stamp)
+$(TOP)/4_1_gpl.odb: $(TOP)/4_1_gpl.sha
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_1_gpl.log flow/global_place.tcl
+
+$(TOP)/4_place.sha: flow/place.tcl $(COMMON) $(TOP)/4_1_gpl.odb $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
+	$(stamp)
+$(TOP)/4_place.odb: $(TOP)/4_place.sha
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
+
+# Floorplan and scan targets of a placed level: make check-floorplan LEVEL=rre_top
+LEVEL ?= rre_tile
+CHECK_STAGE ?= 4_place
+DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
+check-floorplan: $(DB)
+	DESIGN=$(LEVEL) OUT=build/$(LEVEL) DB=$(DB) $(OPENROAD) flow/check_floorplan.tcl
+
+# Checks of every landing: the bench, the tile through global placement with its
+# floorplan check, and the early sign-off of both levels
+ci: tile-gpl tile-abstract top-synth
+	$(MAKE) check-floorplan LEVEL=rre_tile CHECK_STAGE=4_1_gpl
+	signoff run signoff/rre_tile.toml --early $(TILE)/4_1_gpl.odb
+	signoff run signoff/rre_top.toml --early $(TOP)/1_synth.v
+	signoff run signoff/rre_top.toml --only lock,design,bench
+
+clean:
+	rm -rf $(TILE) $(TOP)
