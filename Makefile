@@ -108,6 +108,14 @@ $(TOP)/4_place.sha: flow/place.tcl $(COMMON) $(TOP)/4_1_gpl.odb $(TILE)/rre_tile
 $(TOP)/4_place.odb: $(TOP)/4_place.sha
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
 
+# Layout pictures of the placed levels, committed under doc/images
+PICTURE_STAGE ?= 4_place
+pictures: doc/images/rre_tile_$(PICTURE_STAGE).png doc/images/rre_top_$(PICTURE_STAGE).png
+doc/images/%_$(PICTURE_STAGE).png: build/%/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
+	@mkdir -p $(@D)
+	ODB=$< BOXES=build/$*/picture.boxes $(OPENROAD) flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py build/$*/picture.boxes $@ $(if $(filter rre_top,$*),1600,300)
+
 # Floorplan and scan targets of a placed level: make check-floorplan LEVEL=rre_top
 LEVEL ?= rre_tile
 CHECK_STAGE ?= 4_place
