@@ -137,9 +137,10 @@ Cycle    Strip                                       Tile k
 1        header queue                                write command register, second capture register
 2        scheduler choice, into the issue register   queue entry, written from the second capture
                                                      register
-3        issue command, across the row               issue register
+3        completion register (complete flag and      issue register
+         result error), slot state updated
 4        shadow pipeline, and the credit register    queue read into the operand register, which frees
-         of the link                                 the entry
+         of the link                                 the entry, and the complete flag taken
 5                                                    converters
 6                                                    tree, port 0 + 1 and port 2 + 3
 7                                                    tree, the pair
@@ -148,6 +149,15 @@ Cycle    Strip                                       Tile k
                                                      round
 12       egress valid and egress header              egress register
 =======  ==========================================  ==================================================
+
+The completion bookkeeping sits one cycle behind the scheduler's choice, so
+that neither has to fit the other's logic into its cycle (see the record of
+run 002 in runs/).
+The completion register drives the tiles' ``issue_complete`` in cycle 4, one
+cycle after the rest of the issue command, and each tile takes it with its
+operand register.
+The scheduler keeps the disarm state of the slots itself, so a head for a slot
+whose abort was issued in the previous cycle is already discarded.
 
 The credit for the entry is at the ``ingL_credit`` pin in cycle 5 at the
 earliest, and the result is at the egress pins in cycle 13.

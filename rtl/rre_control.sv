@@ -25,7 +25,6 @@ module rre_control
   output logic                 normal_valid
 );
 
-  logic                 issued_complete;
   logic                 issued_discard;
   logic [SLOT_BITS-1:0] issued_slot;
   logic                 operand_complete;
@@ -53,7 +52,6 @@ module rre_control
   always_ff @(posedge control_clk) begin
     if (reset) begin
       issued_ports <= '0;
-      issued_complete <= 1'b0;
       operand_valid <= '0;
       operand_complete <= 1'b0;
       converted_valid <= '0;
@@ -69,9 +67,9 @@ module rre_control
       normal_valid <= 1'b0;
     end else begin
       issued_ports <= issue_valid;
-      issued_complete <= issue_complete;
       operand_valid <= operand_load;
-      operand_complete <= issued_complete;
+      // The complete flag arrives a cycle after the issue it belongs to.
+      operand_complete <= issue_complete;
       converted_valid <= operand_valid;
       converted_complete <= operand_complete;
       pair_valid[0] <= converted_valid[0] | converted_valid[1];

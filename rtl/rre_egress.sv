@@ -9,8 +9,8 @@ module rre_egress
   input  logic                 links_active,
   input  logic [LINKS-1:0]     issue_valid,
   input  logic [SLOT_BITS-1:0] issue_slot,
-  input  logic                 issue_complete,
-  input  logic                 issue_error,
+  input  logic                 complete,
+  input  logic                 complete_error,
   input  logic                 egr_credit,
   output logic                 stall,
   output logic                 stall_local,
@@ -19,15 +19,16 @@ module rre_egress
   output logic [SLOT_BITS:0]   egr_head
 );
 
-  // Cycles of the tiles' issue and egress registers
+  // Cycles of the tiles' issue, operand and egress registers
   localparam int ISSUE_CYCLE = 3;
+  localparam int OPERAND_CYCLE = 4;
   localparam int EGRESS_CYCLE = 12;
   localparam int LAST_CYCLE = EGRESS_CYCLE - 1;
 
   logic [LINKS-1:0]              read_valid;
-  logic                          result_complete [ISSUE_CYCLE:LAST_CYCLE];
+  logic                          result_complete [OPERAND_CYCLE:LAST_CYCLE];
   logic [SLOT_BITS-1:0]          result_slot [ISSUE_CYCLE:LAST_CYCLE];
-  logic                          result_error [ISSUE_CYCLE:LAST_CYCLE];
+  logic                          result_error [OPERAND_CYCLE:LAST_CYCLE];
   logic                          egress_full;
   logic [SLOT_BITS-1:0]          egress_slot;
   logic                          egress_error;
@@ -37,12 +38,16 @@ module rre_egress
 
   // Follow the tiles' pipeline
   // pipeline_clk runs only while the stall is low or the reset is asserted.
+  // The complete flag and the error bit come from the completion register,
+  // one cycle behind the issue register, so they join at the operand stage.
   always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       read_valid <= '0;
       for (int cycle = ISSUE_CYCLE; cycle <= LAST_CYCLE; cycle++) begin
-        result_complete[cycle] <= 1'b0;
         result_slot[cycle] <= '0;
+      end
+      for (int cycle = OPERAND_CYCLE; cycle <= LAST_CYCLE; cycle++) begin
+        result_complete[cycle] <= 1'b0;
         result_error[cycle] <= 1'b0;
       end
       egress_full <= 1'b0;
@@ -50,12 +55,14 @@ module rre_egress
       egress_error <= 1'b0;
     end else begin
       read_valid <= issue_valid;
-      result_complete[ISSUE_CYCLE] <= issue_complete;
       result_slot[ISSUE_CYCLE] <= issue_slot;
-      result_error[ISSUE_CYCLE] <= issue_error;
+      result_complete[OPERAND_CYCLE] <= complete;
+      result_error[OPERAND_CYCLE] <= complete_error;
       for (int cycle = ISSUE_CYCLE + 1; cycle <= LAST_CYCLE; cycle++) begin
-        result_complete[cycle] <= result_complete[cycle-1];
         result_slot[cycle] <= result_slot[cycle-1];
+      end
+      for (int cycle = OPERAND_CYCLE + 1; cycle <= LAST_CYCLE; cycle++) begin
+        result_complete[cycle] <= result_complete[cycle-1];
         result_error[cycle] <= result_error[cycle-1];
       end
       egress_full <= result_complete[LAST_CYCLE];

@@ -67,20 +67,18 @@ module rre_top
   logic [LINKS-1:0]      queue_take;
   logic [LINKS-1:0]      tile_read;
 
-  logic [SLOT_BITS-1:0]  choice_slot;
-  logic                  choice_discard;
   logic                  illegal_slot;
   logic                  disarmed_slot;
   logic [LINKS-1:0]      issue_valid;
   logic [SLOT_BITS-1:0]  issue_slot;
-  logic                  issue_complete;
   logic                  issue_discard;
-  logic                  issue_error;
+  logic [LINKS-1:0]      issue_last;
+  logic [RANK_BITS-1:0]  issue_rank [LINKS];
+  logic                  issue_abort;
+  logic [COUNT_BITS-1:0] issue_expect;
 
-  logic                  abort_request;
-  logic [SLOT_BITS-1:0]  abort_slot;
-  logic                  complete_next;
-  logic                  error_next;
+  logic                  complete;
+  logic                  complete_error;
   logic                  completion_error;
   logic [SLOTS-1:0]      slot_busy;
   logic [SLOTS-1:0]      slot_disarmed;
@@ -144,49 +142,44 @@ module rre_top
 
   // Scheduler
   rre_scheduler scheduler (
-    .clk            (clk),
-    .pipeline_clk   (pipeline_clk),
-    .reset          (reset),
-    .stall          (stall_local),
-    .queue_ready    (queue_ready),
-    .queue_head     (queue_head),
-    .slot_disarmed  (slot_disarmed),
-    .abort_request  (abort_request),
-    .abort_slot     (abort_slot),
-    .complete_next  (complete_next),
-    .error_next     (error_next),
-    .queue_take     (queue_take),
-    .choice_slot    (choice_slot),
-    .choice_discard (choice_discard),
-    .illegal_slot   (illegal_slot),
-    .disarmed_slot  (disarmed_slot),
-    .issue_valid    (issue_valid),
-    .issue_slot     (issue_slot),
-    .issue_complete (issue_complete),
-    .issue_discard  (issue_discard),
-    .issue_error    (issue_error)
+    .clk           (clk),
+    .pipeline_clk  (pipeline_clk),
+    .reset         (reset),
+    .stall         (stall_local),
+    .queue_ready   (queue_ready),
+    .queue_head    (queue_head),
+    .slot_expect   (slot_expect),
+    .control_write (control_write),
+    .control_data  (control_data),
+    .queue_take    (queue_take),
+    .illegal_slot  (illegal_slot),
+    .disarmed_slot (disarmed_slot),
+    .slot_disarmed (slot_disarmed),
+    .issue_valid   (issue_valid),
+    .issue_slot    (issue_slot),
+    .issue_discard (issue_discard),
+    .issue_last    (issue_last),
+    .issue_rank    (issue_rank),
+    .issue_abort   (issue_abort),
+    .issue_expect  (issue_expect)
   );
 
   // Completion counters
   rre_completion completion (
-    .clk              (clk),
+    .pipeline_clk     (pipeline_clk),
     .reset            (reset),
     .stall            (stall_local),
-    .queue_ready      (queue_ready),
-    .queue_take       (queue_take),
-    .queue_head       (queue_head),
-    .choice_slot      (choice_slot),
-    .choice_discard   (choice_discard),
-    .slot_expect      (slot_expect),
-    .control_write    (control_write),
-    .control_data     (control_data),
-    .abort_request    (abort_request),
-    .abort_slot       (abort_slot),
-    .complete_next    (complete_next),
-    .error_next       (error_next),
+    .issue_valid      (issue_valid),
+    .issue_slot       (issue_slot),
+    .issue_discard    (issue_discard),
+    .issue_last       (issue_last),
+    .issue_rank       (issue_rank),
+    .issue_abort      (issue_abort),
+    .issue_expect     (issue_expect),
+    .complete         (complete),
+    .complete_error   (complete_error),
     .completion_error (completion_error),
     .slot_busy        (slot_busy),
-    .slot_disarmed    (slot_disarmed),
     .slot_count       (slot_count),
     .slot_expected    (slot_expected)
   );
@@ -199,8 +192,8 @@ module rre_top
     .links_active   (links_active),
     .issue_valid    (issue_valid),
     .issue_slot     (issue_slot),
-    .issue_complete (issue_complete),
-    .issue_error    (issue_error),
+    .complete       (complete),
+    .complete_error (complete_error),
     .egr_credit     (egr_credit),
     .stall          (stall),
     .stall_local    (stall_local),
@@ -270,7 +263,7 @@ module rre_top
       .write_valid    (write_valid),
       .issue_valid    (issue_valid),
       .issue_slot     (issue_slot),
-      .issue_complete (issue_complete),
+      .issue_complete (complete),
       .issue_discard  (issue_discard),
       .ing0_data      (ing0_data[ELEMENT_BITS*k +: ELEMENT_BITS]),
       .ing1_data      (ing1_data[ELEMENT_BITS*k +: ELEMENT_BITS]),
