@@ -13,6 +13,12 @@ TOP_SDC := constraints/rre_top.func.sdc
 TILE_CONSTRAINTS := $(TILE_SDC) $(wildcard constraints/rre_tile.*.sdc) /opt/signoff/sdc.tcl
 TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/rre_top.*.sdc) /opt/signoff/sdc.tcl
 
+# Kit views that the GDS stream reads
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit
 TOOLS := $(shell yosys -V; openroad -version)
@@ -21,7 +27,8 @@ TOP_ENV := DESIGN=rre_top OUT=$(TOP) TILE_OUT=$(TILE) THREADS=$(THREADS) SDC=$(T
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci clean check-floorplan \
-  tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-abstract \
+  tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route \
+  tile-final tile-gds tile-abstract \
   top-synth top-floorplan top-pdn top-gpl top-place
 
 # The checkout is laid anew each session while build/ stays, so a stage follows
@@ -38,6 +45,11 @@ tile-floorplan: $(TILE)/2_floorplan.odb
 tile-pdn: $(TILE)/3_pdn.odb
 tile-gpl: $(TILE)/4_1_gpl.odb
 tile-place: $(TILE)/4_place.odb
+tile-cts: $(TILE)/5_cts.odb
+tile-grt: $(TILE)/6_1_grt.odb
+tile-route: $(TILE)/6_route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
 tile-abstract: $(TILE)/rre_tile.lef $(TILE)/rre_tile_ss.lib $(TILE)/rre_tile_ff.lib $(TILE)/rre_tile_tt.lib
 
 top-synth: $(TOP)/1_synth.v
@@ -72,8 +84,36 @@ $(TILE)/4_place.sha: flow/place.tcl $(COMMON) $(TILE)/4_1_gpl.odb $(TILE_CONSTRA
 $(TILE)/4_place.odb: $(TILE)/4_place.sha
 	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/4_place.log flow/place.tcl
 
-# Tile abstract, each view in a session of its own
-$(TILE)/abstract.sha: flow/abstract.tcl $(COMMON) $(TILE)/4_place.odb $(TILE_CONSTRAINTS) FORCE
+$(TILE)/5_cts.sha: flow/cts_tile.tcl $(COMMON) $(TILE)/4_place.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/5_cts.odb: $(TILE)/5_cts.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/5_cts.log flow/cts_tile.tcl
+
+$(TILE)/6_1_grt.sha: flow/global_route.tcl $(COMMON) $(TILE)/5_cts.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/6_1_grt.odb: $(TILE)/6_1_grt.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/6_1_grt.log flow/global_route.tcl
+
+$(TILE)/6_route.sha: flow/route.tcl $(COMMON) $(TILE)/6_1_grt.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/6_route.odb: $(TILE)/6_route.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/6_route.log flow/route.tcl
+
+$(TILE)/final.sha: flow/finish.tcl $(COMMON) $(TILE)/6_route.odb $(TILE_CONSTRAINTS) FORCE
+	$(stamp)
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.sdc \
+  $(TILE)/final_ss.spef $(TILE)/final_tt.spef $(TILE)/final_ff.spef &: $(TILE)/final.sha
+	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/final.log flow/finish.tcl
+
+$(TILE)/gds.sha: flow/gds.py $(TILE)/final.def FORCE
+	$(stamp)
+$(TILE)/final.gds: $(TILE)/gds.sha
+	klayout -zz -rd design=rre_tile -rd def_file=$(TILE)/final.def -rd "lef_files=$(TECH_LEF) $(CELL_LEF)" \
+	  -rd gds_files=$(CELL_GDS) -rd out_file=$@ -r flow/gds.py > $(TILE)/logs/gds.log
+
+# Tile abstract from the routed tile, each view in a session of its own
+$(TILE)/abstract.sha: flow/abstract.tcl $(COMMON) $(TILE)/final.odb \
+  $(TILE)/final_ss.spef $(TILE)/final_tt.spef $(TILE)/final_ff.spef $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/rre_tile.lef: $(TILE)/abstract.sha
 	$(TILE_ENV) VIEW=lef $(OPENROAD) -log $(TILE)/logs/abstract_lef.log flow/abstract.tcl
@@ -123,13 +163,19 @@ DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
 check-floorplan: $(DB)
 	DESIGN=$(LEVEL) OUT=build/$(LEVEL) DB=$(DB) $(OPENROAD) flow/check_floorplan.tcl
 
-# Checks of every landing: the bench, the tile through global placement with its
-# floorplan check, and the early sign-off of both levels
-ci: tile-gpl tile-abstract top-synth
+# Checks of every landing: the model's tests, the tile through global placement
+# with its floorplan check, the early sign-off of both levels, and the bench at
+# both levels with mutants at the top
+ci: tile-gpl top-synth
+	python3 -m pytest -q model/test_rre_model.py
 	$(MAKE) check-floorplan LEVEL=rre_tile CHECK_STAGE=4_1_gpl
 	signoff run signoff/rre_tile.toml --early $(TILE)/4_1_gpl.odb
 	signoff run signoff/rre_top.toml --early $(TOP)/1_synth.v
-	signoff run signoff/rre_top.toml --only lock,design,bench
+	signoff run signoff/rre_tile.toml --only lock,design,bench --out build/ci/rre_tile
+	signoff run signoff/rre_top.toml --only lock,design,bench,mutants --out build/ci/rre_top
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# The project's own sign-off scripts
+include checks/checks.mk

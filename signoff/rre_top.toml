@@ -39,13 +39,13 @@ reason = "outside pins, each synchronized by two flip-flops in its own domain an
 # Register bridge handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.u_slave.request_q", "u_ahb_bridge.u_compute.acknowledge_q", "u_ahb_bridge.u_compute.ready_q", "u_registers.error_summary_q"]
+from = ["u_ahb_bridge.u_slave.request_q", "u_ahb_bridge.u_compute.acknowledge_q", "u_ahb_bridge.u_compute.ready_q", "registers.error_summary"]
 reason = "four-phase request and acknowledge, the compute-ready level and the sticky error summary, each through two flip-flops"
 
 # Register bridge held data
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_bridge.u_slave.request_word_q", "u_ahb_bridge.u_slave.request_data_q", "u_ahb_bridge.u_slave.request_write_q", "u_ahb_bridge.u_compute.read_data_q"]
+from = ["u_ahb_bridge.u_slave.request_word_q", "u_ahb_bridge.u_slave.request_data_q", "u_ahb_bridge.u_slave.request_write_q", "u_ahb_bridge.u_compute.response_data_q"]
 reason = "held stable while the request or acknowledge that qualifies it is high"
 
 [power]

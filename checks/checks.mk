@@ -1,0 +1,108 @@
+# Project checks beyond the signoff command
+
+THREADS ?= 4
+CHECKS_OUT ?= build/checks
+CHECKS_OPENROAD := openroad -no_init -exit
+CHECKS_STA := sta -no_init -exit
+
+# Views of both levels, final by default
+# On placed databases: make check-own CHECK_VIEW=4_place PARASITICS=estimated
+CHECK_VIEW ?= final
+TILE_ODB ?= build/rre_tile/$(CHECK_VIEW).odb
+TOP_ODB ?= build/rre_top/$(CHECK_VIEW).odb
+ifeq ($(CHECK_VIEW),final)
+TILE_NETLIST ?= build/rre_tile/final.v
+TOP_NETLIST ?= build/rre_top/final.v
+else
+TILE_NETLIST ?= $(CHECKS_OUT)/rre_tile/$(CHECK_VIEW).v
+TOP_NETLIST ?= $(CHECKS_OUT)/rre_top/$(CHECK_VIEW).v
+CHECK_NETLISTS := $(TILE_NETLIST) $(TOP_NETLIST)
+endif
+TILE_SCAN_REPORT ?= build/rre_tile/scan_chains.txt
+TOP_SCAN_REPORT ?= build/rre_top/scan_chains.txt
+TILE_SS_LIB ?= build/rre_tile/rre_tile_ss.lib
+
+# Parasitics, extracted per corner or estimated from placement
+# CORNER in a file name stands for ss, tt or ff.
+PARASITICS ?= extracted
+TILE_SPEF ?= build/rre_tile/final_CORNER.spef
+TOP_SPEF ?= build/rre_top/final_CORNER.spef
+
+# Time limit of each Icarus step
+XPROP_MINUTES ?= 30
+
+.PHONY: check-own check-scan check-xprop check-flat check-skew check-utilization check-slvt
+
+# Run every check, and fail if any failed
+check-own:
+	@failed=""; \
+	for check in scan xprop flat skew utilization slvt; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own: FAIL$$failed"; exit 1; fi; \
+	echo "check-own: PASS"
+
+# Write a netlist out of a database
+$(CHECKS_OUT)/%.v: build/%.odb
+	@mkdir -p $(@D)
+	echo "read_db $<; write_verilog $@" > $@.tcl
+	$(CHECKS_OPENROAD) $@.tcl
+
+check-scan: $(CHECK_NETLISTS)
+	@failed=""; \
+	python3 checks/scan_shift.py --level rre_tile --tile-netlist $(TILE_NETLIST) \
+	  --tile-chains $(TILE_SCAN_REPORT) --work $(CHECKS_OUT)/scan_tile --threads $(THREADS) || failed="$$failed rre_tile"; \
+	python3 checks/scan_shift.py --level rre_top --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
+	  --tile-chains $(TILE_SCAN_REPORT) --top-chains $(TOP_SCAN_REPORT) --work $(CHECKS_OUT)/scan_top \
+	  --threads $(THREADS) || failed="$$failed rre_top"; \
+	if [ -n "$$failed" ]; then echo "check-scan: FAIL in$$failed"; exit 1; fi; \
+	echo "check-scan: PASS in rre_tile and rre_top"
+
+check-xprop: $(CHECK_NETLISTS)
+	@failed=""; \
+	checks/xprop.sh rtl $(CHECKS_OUT)/xprop_rtl $(XPROP_MINUTES) designs/rre_top.json || failed="$$failed rtl"; \
+	checks/xprop.sh netlist $(CHECKS_OUT)/xprop_netlist $(XPROP_MINUTES) $(TOP_NETLIST) $(TILE_NETLIST) || failed="$$failed netlist"; \
+	if [ -n "$$failed" ]; then echo "check-xprop: FAIL on$$failed"; exit 1; fi; \
+	echo "check-xprop: PASS on the RTL and the netlist"
+
+# Estimated parasitics come with a netlist written from the same database,
+# which then stands in for TILE_NETLIST and TOP_NETLIST.
+ESTIMATE := $(CHECKS_OUT)/estimate
+ifeq ($(PARASITICS),estimated)
+TIMING_ENV = TILE_NETLIST=$(ESTIMATE)/rre_tile.v TOP_NETLIST=$(ESTIMATE)/rre_top.v \
+  TILE_SPEF=$(ESTIMATE)/rre_tile.spef TOP_SPEF=$(ESTIMATE)/rre_top.spef PARASITICS="parasitics estimated from placement"
+ESTIMATE_STEP = mkdir -p $(ESTIMATE) \
+  && LEVEL=rre_tile DB=$(TILE_ODB) NETLIST=$(ESTIMATE)/rre_tile.v SPEF=$(ESTIMATE)/rre_tile.spef \
+    $(CHECKS_OPENROAD) checks/estimate_parasitics.tcl \
+  && LEVEL=rre_top DB=$(TOP_ODB) TILE_LIB=$(TILE_SS_LIB) NETLIST=$(ESTIMATE)/rre_top.v SPEF=$(ESTIMATE)/rre_top.spef \
+    $(CHECKS_OPENROAD) checks/estimate_parasitics.tcl
+else
+TIMING_ENV = TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
+  PARASITICS="extracted parasitics"
+ESTIMATE_STEP = true
+endif
+
+# Time one corner a session, and judge after all of them
+check-flat:
+	@$(ESTIMATE_STEP) || { echo "check-flat: FAIL no parasitics estimate"; exit 1; }
+	@failed=""; \
+	for corner in ss ff; do \
+	  $(TIMING_ENV) CORNER=$$corner SDC=constraints/rre_top.func.sdc $(CHECKS_STA) checks/flat_timing.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-flat: FAIL at$$failed"; exit 1; fi; \
+	echo "check-flat: PASS at ss and ff"
+
+check-skew:
+	@$(ESTIMATE_STEP) || { echo "check-skew: FAIL no parasitics estimate"; exit 1; }
+	@failed=""; \
+	for corner in ss tt ff; do \
+	  $(TIMING_ENV) CORNER=$$corner $(CHECKS_STA) checks/clock_skew.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-skew: FAIL at$$failed"; exit 1; fi; \
+	echo "check-skew: PASS at ss, tt and ff"
+
+check-utilization:
+	TILE_ODB=$(TILE_ODB) TOP_ODB=$(TOP_ODB) $(CHECKS_OPENROAD) checks/utilization.tcl
+
+check-slvt:
+	TILE_ODB=$(TILE_ODB) TOP_ODB=$(TOP_ODB) $(CHECKS_OPENROAD) checks/slvt_share.tcl

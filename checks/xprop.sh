@@ -1,0 +1,47 @@
+#!/bin/sh
+# Four-state run from reset in Icarus
+
+set -u
+here=$(dirname "$0")
+mode=$1
+work=$2
+minutes=$3
+shift 3
+mkdir -p "$work"
+
+fail() {
+  echo "check-xprop: FAIL $mode: $1"
+  exit 1
+}
+
+# Keep a time limit, since timeout takes 0 as none
+[ "$minutes" -ge 1 ] 2>/dev/null || fail "no time limit of at least one minute"
+
+# Gather the sources and cell models
+if [ "$mode" = rtl ]; then
+  [ -r "$1" ] || fail "no $1"
+  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1") || fail "cannot read $1"
+  models=$here/clock_gate_model.v
+else
+  python3 "$here/cell_models.py" --output "$work/cells.v" "$@" || fail "no cell models"
+  sources="$*"
+  models=$work/cells.v
+fi
+for file in $sources; do
+  [ -r "$file" ] || fail "no $file"
+done
+
+# Compile and run the bench, each within the time limit
+echo "check-xprop: compiling the $mode in Icarus, at most $minutes minutes"
+timeout "${minutes}m" iverilog -g2012 -o "$work/bench.vvp" -s xprop_bench \
+  "$here/xprop_bench.sv" "$models" $sources > "$work/compile.log" 2>&1
+status=$?
+[ $status -ne 124 ] || fail "Icarus did not compile within $minutes minutes"
+[ $status -eq 0 ] || fail "Icarus stopped, see $work/compile.log"
+echo "check-xprop: running the $mode"
+timeout "${minutes}m" vvp -n "$work/bench.vvp" > "$work/run.log" 2>&1
+status=$?
+cat "$work/run.log"
+[ $status -eq 0 ] || fail "the run stopped or took over $minutes minutes"
+grep -q "^check-xprop: PASS" "$work/run.log" || fail "a control output is unknown after reset"
+echo "check-xprop: PASS $mode"
