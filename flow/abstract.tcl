@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 set view $::env(VIEW)
 puts "abstract: $design $view"
 
-read_db $out/4_place.odb
+read_db $out/final.odb
 
 # Write the LEF
 if {$view eq "lef"} {
@@ -22,10 +22,11 @@ foreach command {set_driving_cell set_case_analysis set_false_path} {
   proc $command {args} {}
 }
 
-# Write the timing model of one corner
+# Write the timing model of one corner from the routed tile's parasitics
 read_libraries [string toupper $view]
+read_spef $out/final_$view.spef
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
-set_layer_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
 puts "abstract: wrote $out/${design}_$view.lib"

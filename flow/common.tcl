@@ -49,6 +49,37 @@ set route_min_layer(rre_top) M2
 set route_max_layer(rre_top) M7
 set clock_min_layer M4
 
+# Routing: global-route adjustments by layer, and the fill that closes every row
+set route_adjustments(rre_tile) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Clock tree of the tile, by level: root buffers beside the clock pin, the
+# gates or stand-ins for them, one driver or more beside each, and leaves
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_root_loads 6
+set clock_standin_buffer BUFx4_ASAP7_75t_L
+set clock_standin_loads 24
+set clock_gate_pull 0.4
+set clock_driver_leaves 8
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_loads 24
+set clock_leaf_span 30
+set clock_balance_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_balance_tolerance 12
+set clock_port_lead 40
+set clock_driver_slew 45
+
+# Timing repair, with a hold margin for the flat timing of both levels, and more
+# after global routing for the error of its estimate against extraction
+set hold_margin(cts) 5
+set hold_margin(global_route) 10
+
+# Buffers that delay each scan input, whose shift path no repair sees
+set scan_in_delay 5
+
 # Scan chains: clock, input and output port
 set scan_chains(rre_tile) {
   {clk scan_in[0] scan_out[0]}
@@ -76,17 +107,26 @@ proc cell_lef {flavour} {
   return $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
-# Liberty of the session's corner
-proc read_libraries {{corner SS}} {
+# Liberty of the session's corners, each a corner of its own when there are several
+proc read_libraries {{corners SS}} {
   global design
 
   # Hide the kit's warnings on timing groups of output pins, as the platform does
   suppress_message STA 1212
-  foreach lib [liberty_files L $corner] {
-    read_liberty $lib
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  if {$design eq "rre_top"} {
-    read_liberty $::env(TILE_OUT)/rre_tile_[string tolower $corner].lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach lib [liberty_files L $corner] {
+      read_liberty {*}$options $lib
+    }
+    if {$design eq "rre_top"} {
+      read_liberty {*}$options $::env(TILE_OUT)/rre_tile_[string tolower $corner].lib
+    }
   }
 }
 
@@ -256,4 +296,60 @@ proc strap_intervals {from to} {
     lappend intervals [list [expr {$x - $clearance}] [expr {$x + $pair + $clearance}]]
   }
   return $intervals
+}
+
+# Leave the scan enable free after the constraints hold it, so that hold repair
+# also sees the shift paths
+proc free_scan_ports {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Stage report: slack, clock arrival, cells and utilization
+proc report_stage {stage} {
+  global reports
+  set block [ord::get_db_block]
+  utl::teeFileBegin $reports/$stage.txt
+  puts "worst setup slack (ps)"
+  report_worst_slack -max -digits 1
+  puts "total negative slack (ps)"
+  report_tns -max -digits 1
+  puts "worst hold slack (ps)"
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+
+  # Summarize the clock at the registers, at the slowest corner with its late derate
+  set arrivals {}
+  set slews {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+    lappend slews [get_property $pin slew_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "clock arrival at the registers (ps): least %.1f, mean %.1f, most %.1f; clock pin slew at most %.1f ps" \
+    [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end] \
+    [tcl::mathfunc::max {*}$slews]]
+
+  # Count cells and their area, fill and decap aside
+  set cells 0
+  set taps 0
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+    } elseif {![$master isBlock]} {
+      incr cells
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * $area / ([$core dx] * [$core dy])}]
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "cells %d, taps %d, area %.0f um2, utilization %.1f%%" \
+    $cells $taps [expr {$area / double($dbu * $dbu)}] $utilization]
+  utl::teeFileEnd
 }
