@@ -4,3 +4,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 002,be62a68,rre_tile,placement,47.3,0.0,,,,4423,27752,002_first_placement.rst
 002,be62a68,rre_top,placement,-851.3,-122229.3,,,,142681,8538,002_first_placement.rst
 003,8a39fac,rre_top,placement,-701.9,-6071.9,,,,,,003_completion_stage.rst
+004,19ffd09,rre_tile,final,17.0,0.0,3.0,0,0,5005,34159,004_tile_routed.rst
+004,19ffd09,rre_top,placement,-216.2,-820.5,,,,,6568,004_tile_routed.rst
