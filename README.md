@@ -87,9 +87,10 @@ Known weaknesses, not yet mended:
   registers), so it shares the stall's early-clock budget.
 - Icarus cannot elaborate the full RTL in reasonable time, so the four-state
   run passes on the netlist and times out on the RTL.
-- Nine mutants survive at the top; the bars are met, but each needs a better
+- Seven mutants survive at the top; the bars are met, but each needs a better
   test.
-- `make ci` takes about 45 minutes, against the 20 that CI aims at.
+- `make ci` took 31 minutes from a clean checkout, against the 20 that CI
+  aims at.
 
 `signoff/pending` lists every sign-off item that is known to miss, with its
 reason.
