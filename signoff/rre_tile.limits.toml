@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 56000
 
 [limits]
-# The tile's share of the 3% static drop on each rail
-ir_drop_pct = 1.0
+# The tile's share of the 3% static drop on each rail, beside the top's 2.5%
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Tile outline at 58% utilization: 51.408 x 172.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 8883.4

@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# The top's share of the 3% static drop on each rail
-ir_drop_pct = 2.0
+# The top's share of the 3% static drop on each rail, beside the tile's 0.5%
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -99,3 +99,8 @@ min = 64.0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 14
+
+# Die outline at 58% tile utilization and 12 um channels: 1,047.024 x 181.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 189972.1
