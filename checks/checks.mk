@@ -31,7 +31,7 @@ TOP_SPEF ?= build/rre_top/final_CORNER.spef
 # Time limit of each Icarus step
 XPROP_MINUTES ?= 30
 
-.PHONY: check-own check-scan check-xprop check-flat check-skew check-utilization check-slvt
+.PHONY: check-own check-scan check-xprop check-mutants-equiv check-flat check-skew check-utilization check-slvt
 
 # Run every check, and fail if any failed
 check-own:
@@ -58,12 +58,23 @@ check-scan: $(CHECK_NETLISTS)
 	if [ -n "$$failed" ]; then echo "check-scan: FAIL in$$failed"; exit 1; fi; \
 	echo "check-scan: PASS in rre_tile and rre_top"
 
+# The run of the top's whole RTL stays in the check, although Icarus does not
+# elaborate the prefix adders of 16 tiles within its time limit.
 check-xprop: $(CHECK_NETLISTS)
 	@failed=""; \
-	checks/xprop.sh rtl $(CHECKS_OUT)/xprop_rtl $(XPROP_MINUTES) designs/rre_top.json || failed="$$failed rtl"; \
+	checks/xprop.sh tile $(CHECKS_OUT)/xprop_tile $(XPROP_MINUTES) designs/rre_tile.json || failed="$$failed tile"; \
+	checks/xprop.sh mixed $(CHECKS_OUT)/xprop_mixed $(XPROP_MINUTES) designs/rre_top.json $(TILE_NETLIST) || failed="$$failed mixed"; \
 	checks/xprop.sh netlist $(CHECKS_OUT)/xprop_netlist $(XPROP_MINUTES) $(TOP_NETLIST) $(TILE_NETLIST) || failed="$$failed netlist"; \
+	checks/xprop.sh rtl $(CHECKS_OUT)/xprop_rtl $(XPROP_MINUTES) designs/rre_top.json || failed="$$failed rtl"; \
 	if [ -n "$$failed" ]; then echo "check-xprop: FAIL on$$failed"; exit 1; fi; \
-	echo "check-xprop: PASS on the RTL and the netlist"
+	echo "check-xprop: PASS on the tile's RTL, the top's RTL with the tile's netlist, the netlists and the whole RTL"
+
+# Prove the tile's surviving mutants equivalent to the tile
+# EQUIV_MUTANTS picks mutants of tb/equiv/mutants.toml by number.
+EQUIV_SECONDS ?= 600
+EQUIV_MUTANTS ?=
+check-mutants-equiv:
+	python3 tb/equiv/prove.py --work $(CHECKS_OUT)/equiv --seconds $(EQUIV_SECONDS) $(EQUIV_MUTANTS)
 
 # Estimated parasitics come with a netlist written from the same database,
 # which then stands in for TILE_NETLIST and TOP_NETLIST.

@@ -17,15 +17,34 @@ fail() {
 # Keep a time limit, since timeout takes 0 as none
 [ "$minutes" -ge 1 ] 2>/dev/null || fail "no time limit of at least one minute"
 
-# Gather the sources and cell models
-if [ "$mode" = rtl ]; then
-  [ -r "$1" ] || fail "no $1"
-  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1") || fail "cannot read $1"
-  models=$here/clock_gate_model.v
-else
-  python3 "$here/cell_models.py" --output "$work/cells.v" "$@" || fail "no cell models"
-  sources="$*"
+# Gather the sources, cell models and bench
+# The RTL modes take a design description, and mixed also the tile's netlist.
+bench=xprop_bench
+case "$mode" in
+  rtl|tile|mixed)
+    [ -r "$1" ] || fail "no $1"
+    sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1") || fail "cannot read $1"
+    models=$here/clock_gate_model.v
+    [ "$mode" != tile ] || bench=xprop_tile_bench
+    ;;
+  netlist)
+    python3 "$here/cell_models.py" --output "$work/cells.v" "$@" || fail "no cell models"
+    sources="$*"
+    models=$work/cells.v
+    ;;
+  *)
+    fail "unknown mode"
+    ;;
+esac
+
+# Put the tile's netlist in place of its RTL, with the models of its cells
+if [ "$mode" = mixed ]; then
+  [ $# -eq 2 ] || fail "no tile netlist"
+  echo "$sources" | grep -q "rtl/rre_tile.sv" || fail "no rtl/rre_tile.sv among the sources of $1"
+  python3 "$here/cell_models.py" --output "$work/cells.v" "$2" || fail "no cell models"
+  sources="$(echo "$sources" | sed 's|[^ ]*rtl/rre_tile\.sv||') $2"
   models=$work/cells.v
+  grep -q "^module ICGx1_ASAP7_75t_L" "$models" || models="$models $here/clock_gate_model.v"
 fi
 for file in $sources; do
   [ -r "$file" ] || fail "no $file"
@@ -33,8 +52,8 @@ done
 
 # Compile and run the bench, each within the time limit
 echo "check-xprop: compiling the $mode in Icarus, at most $minutes minutes"
-timeout "${minutes}m" iverilog -g2012 -o "$work/bench.vvp" -s xprop_bench \
-  "$here/xprop_bench.sv" "$models" $sources > "$work/compile.log" 2>&1
+timeout "${minutes}m" iverilog -g2012 -o "$work/bench.vvp" -s $bench \
+  "$here/$bench.sv" $models $sources > "$work/compile.log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "Icarus did not compile within $minutes minutes"
 [ $status -eq 0 ] || fail "Icarus stopped, see $work/compile.log"
@@ -43,5 +62,5 @@ timeout "${minutes}m" vvp -n "$work/bench.vvp" > "$work/run.log" 2>&1
 status=$?
 cat "$work/run.log"
 [ $status -eq 0 ] || fail "the run stopped or took over $minutes minutes"
-grep -q "^check-xprop: PASS" "$work/run.log" || fail "a control output is unknown after reset"
+grep -q "^check-xprop: PASS" "$work/run.log" || fail "an output that the bench judges is unknown after reset"
 echo "check-xprop: PASS $mode"
