@@ -11,4 +11,5 @@ quadrant, built in ASAP7 for 850 MHz.
    interface
    budgets
    integration
+   release
    design_review

@@ -3,166 +3,350 @@ Taffrail-RRE integration notes
 
 The processor carries four Taffrail-RRE engines, one for each quadrant of 64
 cores.
-Each engine is one hard block, a row of 16 lane tiles with the logic of the
-top in a strip at its west end.
+Each engine is one hard block (``rre_top``), a row of 16 lane tiles
+(``rre_tile``) with the logic of the top in a strip at its west end.
 The NoC router row lies north of the block, and the east edge abuts the
 engine of the next quadrant.
-These notes give what you need to place the block in the chip and connect
-it.
+This guide gives you what you need to place the block in the chip, clock and
+supply it, connect its neighbours and test it.
 The behaviour at the ports and registers is specified in *Taffrail-RRE
 interface*, and the floorplan and clocking in *Taffrail-RRE specification*.
 
-Placement and pins
-------------------
+The figures in this guide come from the present build: run 006 for the tile
+and run 007 for the top.
+Each one names its run, and the release run replaces them.
 
-The first cut of the outline is about 1,010 by 180 um (see *Taffrail-RRE
-specification*, section Tile size).
-The east edge has no pins and abuts the next engine directly.
-Every other edge carries the pins of the interfaces that come from its side
-of the chip.
+Outline and pins
+----------------
 
-==============  =====  ========================================================
-Interface       Edge   Placement
-==============  =====  ========================================================
-ingress links   north  in the routers' pin order, the control pins of each link
-                       over the strip and lane k of ``ingL_data`` over tile k
-``refill_out``  north  bits 36k+35:36k over tile k
-egress link     south  the control pins under the strip and lane k of
-                       ``egr_data`` under tile k
-``refill_in``   south  bits 36k+35:36k under tile k
-clocks, resets  west   ``clk`` at mid-height
-AHB-Lite        west
-``irq``         west
-scan            west
-==============  =====  ========================================================
+=====================================  ==========================
+Figure                                 Value (run 007)
+=====================================  ==========================
+die                                    1,009.152 x 181.44 um
+tile, placed 16 times in R0            50.976 x 172.8 um
+strip at the west end                  40.176 um wide
+channels between tiles                 9.936 um
+margin over and under the tiles        4.32 um
+signal layers                          M1 to M7, over the tiles
+                                       M6 and M7 only
+supply mesh                            M8 and M9
+=====================================  ==========================
 
-The block routes signals on M1 to M7 and its supply mesh on M8 and M9.
-Over the tiles it uses only M6 and M7 for signals.
+Every signal pin is 0.024 by 0.24 um, with its centre 0.12 um inside the die
+edge.
+The pins of the north and south edges are on M5 and those of the west edge on
+M4.
+The east edge has no pins.
 
-Clocks and resets
------------------
+=====  ==============================================  =====
+Edge   Pins                                            Count
+=====  ==============================================  =====
+north  ingress links, ``refill_out``                   2,672
+south  egress link, ``refill_in``                      1,094
+west   clocks, resets, AHB-Lite, ``irq``, scan         188
+east   none                                            0
+=====  ==============================================  =====
+
+Each data pin sits straight over or under the tile pin that it connects to,
+so lane k of ``ingL_data`` and ``egr_data`` and bits 36k+35:36k of the refill
+bus are over or under tile k.
+The control pins of the links are over and under the strip.
+The table below is generated from the database of run 007.
+
+.. include:: pins_rre_top.rst
+
+Clocks and clock latency
+------------------------
 
 ``clk`` (850 MHz) and ``hclk`` (500 MHz) are asynchronous to each other.
 Both must run while either reset is asserted.
-The minimum reset lengths are given in *Taffrail-RRE interface*, sections
-Compute reset and Fabric reset.
-In functional mode ``scan_en`` must be low, and in the shift mode both clocks
-run at 100 MHz.
+``clk`` enters at mid-height of the west edge, and a balanced tree in the
+channels takes it to every tile.
 
-Link ends and the compute reset
--------------------------------
+The port budgets below count from the mean clock arrival at the engine's own
+registers, not from the ``clk`` pin.
+Your clock tree must therefore treat the engine's ``clk`` and ``hclk`` pins
+as sinks with the insertion delays of this table, so that the registers of
+the routers, the egress receiver and the AHB-Lite master are clocked with
+that mean.
 
-The compute reset ``rst_n`` must also reset the link ends of the four routers
-and of the egress receiver.
+=====  ==================  ==================  ==================
+Clock  SS, 0.63 V, 100 C   TT, 0.7 V, 25 C     FF, 0.77 V, 0 C
+=====  ==================  ==================  ==================
+clk    577.1 ps            447.3 ps            373.5 ps
+hclk   70.6 ps             52.9 ps             42.7 ps
+=====  ==================  ==================  ==================
+
+These are the sign-off command's ``clock_arrival`` figures of run 007
+(``clock_arrival_clk_func_SS_ns`` and the rest in
+``build/signoff/rre_top/report.json``), the same in both modes.
+Each is the mean over the registers of the strip, midway between the early
+and the late arrival with the 5% derates.
+The header of each hand-off constraint file repeats the figure of its corner.
+
+The spread of the registers around the mean and the insertion to the latest
+register still miss their limits (see Open misses).
+Note that the clock tree path of ``clk`` in the top's Liberty model (432.7 ps
+rising at SS, from the views of run 007) lies near the arrival at the tiles'
+clock pins, about 145 ps short of the mean.
+Do not balance against it.
+
+Port timing
+-----------
+
+The block is closed against these delays, in ps after the mean clock arrival
+of the port's clock.
+For an input, the delay is the latest time at which your data may change at
+the pin.
+For an output, it is the time that your side may take from the pin to its
+capture register, setup included.
+
+================================================  =====  =====  ======
+Ports                                             Clock  Input  Output
+================================================  =====  =====  ======
+``ingL_valid``, ``ingL_head``, ``ingL_data``      clk    530
+``ingL_credit``                                   clk           530
+``egr_valid``, ``egr_head``, ``egr_data``         clk           470
+``egr_credit``                                    clk    470
+``refill_in``                                     clk    590
+``refill_out``                                    clk           530
+AHB-Lite inputs                                   hclk   1,000
+``hrdata``, ``hreadyout``, ``hresp``, ``irq``     hclk          1,000
+``scan_in[32:0]``, ``scan_out[32:0]``, shift      clk    4,000  4,000
+``scan_in[33]``, ``scan_out[33]``, shift          hclk   4,000  4,000
+================================================  =====  =====  ======
+
+The engine keeps the rest of the period less the setup uncertainty of 35 ps
+on ``clk`` and 60 ps on ``hclk``.
+For example, an egress output is at its pin no later than 1,176 - 35 - 470 =
+671 ps after the mean.
+Every minimum delay is 0.
+An input must therefore not change before the mean clock arrival, and an
+output may change from the mean on, so your capture registers must need no
+more hold than that.
+The hold uncertainty is 8 ps on both clocks, and cell and net delays are
+derated by 5%, early and late.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` in the constraints and
+every output loaded with 5 fF, so a weaker driver or a larger load takes
+from the budgets above.
+
+``rst_n`` and ``hresetn`` are asynchronous and need no timing to your clocks.
+Each enters a two-flop synchronizer, and its path into the first stage is
+bounded to 1,000 ps.
+The paths between ``clk`` and ``hclk`` inside the block are bounded the same
+way (see *Timing budgets*, section Crossings and resets).
+
+Resets and link ends
+--------------------
+
+The minimum length of the compute reset ``rst_n`` is 16 cycles of ``clk``
+and 6 cycles of ``hclk``, whichever is longer.
+The minimum length of the fabric reset ``hresetn`` is 8 cycles of ``hclk``
+and 8 cycles of ``clk``, whichever is longer.
+A fabric reset alone leaves the compute side and its links running.
+
+The compute reset must also reset the link ends of the four routers and of
+the egress receiver.
 Otherwise the credit counts at the two ends of a link disagree after a
 compute reset alone, and the link either hangs or overruns its queue.
 Flits in flight when the reset is asserted are lost, and so are the
 reductions in progress.
 
-Each link end must follow the reset timing of *Taffrail-RRE interface*,
-section Compute reset, with edges counted from the first edge of ``clk`` at
-which ``rst_n`` is sampled high.
+Count as edge 1 the first rising edge of ``clk`` at which ``rst_n`` is
+sampled high.
+The engine ignores ``ingL_valid`` and ``egr_credit`` up to and including
+edge 16, and returns its first ``ingL_credit`` in the cycle after edge 17.
 
 ==================  ============================================================
 Link end            Rule
 ==================  ============================================================
 router              out of reset by edge 16, and holds no credit until the first
-                    ``ingL_credit`` in the cycle after edge 17
+                    ``ingL_credit``
 egress receiver     out of reset by edge 16, and may raise ``egr_credit`` from
                     the cycle after edge 16 on
 ==================  ============================================================
 
-The engine ignores ``ingL_valid`` and ``egr_credit`` up to and including
-edge 16.
 A link end that leaves reset later can lose a credit for good.
-
-Source and receiver rules
--------------------------
-
-A source must send all its contributions to one reduction on one link, and
-sends its last flag once, on its last contribution.
-It may start the next reduction on a slot only after the result of the
-current reduction on that slot has left on the egress link.
-The engine flags a broken rule in the error bit of the result and in ERROR,
-and does not hang.
-
 The egress receiver must not hold more than 16 unused credits at the engine.
 
-Software that aborts a slot must arm it again only after the sources have
-stopped sending to it and their flits have drained.
-A flit of the aborted reduction that is still in a queue when the slot is
-armed is added to the next reduction (see *Taffrail-RRE interface*, section
-Aborting a slot).
+The 576-bit refill bus of the L2 crosses the block from south to north and is
+registered once in the tiles.
+It leaves on ``refill_out`` in the cycle after it enters on ``refill_in``,
+also during the compute reset, and you must count that cycle in the latency
+of the refill path.
 
-Refill bus stage
+Supply and bumps
 ----------------
 
-The 576-bit refill bus of the L2 crosses the block from south to north,
-36 bits through each tile.
-It is registered once, with one register a bit, and leaves on ``refill_out``
-in the cycle after it enters on ``refill_in``.
-The register has no reset, no clock gate and no stall, so the bus moves in
-every cycle, during the compute reset too.
-This is the one stage that the bus needs at this distance, and you must count
-it in the latency of the refill path.
+The block has one supply, ``VDD`` and ``VSS``, at the kit's 0.7 V.
+Its tiles have M1 and M2 rails and M5 straps, which the top joins by via
+stacks to its mesh of 1.6 um straps on M8 and M9.
+Each rail has a strap every 10.8 um on M8 and every 25 um on M9.
 
-Port budgets
-------------
+The static IR drop was signed against one source point for each rail every
+50 um on the M9 straps.
+The points lie on every second M9 strap of the rail, at three heights 50 um
+apart (40.72, 90.72 and 140.72 um from the south edge), 60 points a rail.
+``flow/pdn_top.tcl`` writes these points with the grid, and
+``signoff/rre_top.sources.toml`` holds them for the sign-off command.
+The bumps of the chip must feed the mesh at these points or more densely.
+The limit is 3% of static drop on each rail.
+The tile drops 0.38% (run 006) and the top 5.19% (36.3 mV) on ``VDD``
+(run 007), which misses it (see Open misses).
+On the workload the block takes 207.2 mW at TT, 201.7 mW of it in the tiles
+(run 007).
 
-The block is closed against these external delays, counted from the mean
-clock arrival at the ports.
+Scan and test
+-------------
 
-================  ==========  ===========  ============
-Interface         Clock       Input delay  Output delay
-================  ==========  ===========  ============
-ingress links     ``clk``     530 ps       530 ps
-egress link       ``clk``     470 ps       470 ps
-refill bus        ``clk``     590 ps       530 ps
-AHB-Lite, irq     ``hclk``    1.0 ns       1.0 ns
-================  ==========  ===========  ============
+Scan is full, with every flip-flop in a chain except the first stage of each
+synchronizer.
+``scan_en`` is the shift enable of every scan flop and the test enable of
+every clock gate, and it must be low in functional mode.
+In the shift mode both clocks run at 100 MHz.
+Capture is the functional mode, timed at the functional clock rates.
+A chain stays in one clock domain.
 
-Supply
-------
+=========  ======  ===============================  ======  =========
+Chain      Clock   Registers                        Flops   Polarity
+=========  ======  ===============================  ======  =========
+2k         clk     tile k, for k = 0 to 15          2,976   true
+2k+1       clk     tile k, for k = 0 to 15          2,977   inverted
+32         clk     compute registers of the strip   976     true
+33         hclk    fabric registers of the strip    59      inverted
+=========  ======  ===============================  ======  =========
 
-The supply mesh of the block is on M8 and M9.
-Its static IR drop is closed with one source point for each rail every 50 um
-on the M9 straps, which is where the bumps of the chip must feed it.
-The drop within the block is 3% of each rail at most, so any drop in the grid
-above those points adds to it.
+The kit's scan flop has only an inverted output, so a chain with an odd
+number of flops shifts out the complement of what was shifted in.
+The lengths are those of the tile of run 006 and the top of run 007, and the
+project's scan shift check passed on both.
+A full load takes 2,977 shift cycles.
 
 Hand-off views
 --------------
 
-The Makefile of the block builds all hand-off views from a clean checkout
-with the installed tools.
+``make handoff`` writes the views below into ``build/handoff`` from the final
+views of both levels, with a ``MANIFEST`` that gives each view's make target,
+the commit and a SHA-256.
+*Taffrail-RRE release notes* say how to build them.
 
-==========  ============================================================
-View        Contents
-==========  ============================================================
-GDS         the top with its 16 tiles
-LEF         the abstracts of the top and of the tile
-Liberty     the timing models of the top and of the tile
-netlist     the final netlists of the top and of the tile
-SPEF        the parasitics extracted from the final layout of each level
-SDC         the constraints of each level, by mode (func and shift)
-==========  ============================================================
+==================================  ============================================
+View                                Contents
+==================================  ============================================
+``rre_top.gds``                     the block with its 16 tiles and all cells
+``rre_top.lef``                     the outline, signal pins, supply pins and
+                                    obstructions of the block
+``rre_top_{ss,tt,ff}.lib``          the timing model of the block at each corner
+``rre_top.v``                       the final netlist, with 16 instances of
+                                    ``rre_tile``
+``rre_top_{ss,tt,ff}.spef``         the parasitics of the top's own nets
+``rre_top_{func,shift}_*.sdc``      the constraints of each mode at each corner
+``rre_tile.gds``, ``.lef``, ``.v``  the tile's layout, abstract and netlist
+``rre_tile_{ss,tt,ff}.lib``         the tile's timing model at each corner
+``rre_tile_{ss,tt,ff}.spef``        the parasitics of the tile's nets
+==================================  ============================================
 
-The records of the runs that built them are kept in ``runs/``.
+What the abstracts model
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Tile abstracts
-~~~~~~~~~~~~~~
+The LEF of the top gives every signal pin and every supply shape as a pin,
+from the M1 rails to the M9 straps.
+It obstructs every layer from M1 to M9 over the whole block except a strip
+4.24 um wide along the east edge, which holds no shapes.
+It has no antenna figures, so the nets that you route to the pins are not
+checked against the block's gates.
 
-The tile is hardened once and placed 16 times in R0 orientation.
-Its abstract holds its signal pins and its supply straps.
+The top's Liberty model is written from the routed layout and its extracted
+parasitics, one corner a session, with the tiles timed by their own views.
+It holds the setup and hold arcs of every input and the clock-to-output arc
+of every output, with the functional and the scan arcs together, and the
+clock tree path of each clock.
+It is written with no input driver, so that your drivers give the input
+transitions.
+The raw resets have setup arcs only, because their hold checks are cut, and
+the combinational arc from ``hresetn`` to ``hreadyout`` is in the model
+although the constraints cut it (see *Timing budgets*, section Crossings and
+resets).
+The bound of 1,000 ps on each crossing is not in the model, nor are power,
+slew and capacitance limits.
 
-=====  =====  ===================================================
-Edge   Layer  Pins
-=====  =====  ===================================================
-north  M5     the four ingress lanes and ``refill_out``
-south  M5     ``egr_data`` and ``refill_in``
-west   M4     clock, reset, stall, write and issue commands, scan
-east          none
-=====  =====  ===================================================
+Note that the setup and hold arcs are single values, taken at a slew of 0 ps
+on the clock and data pins, and that the model leaves out the 5% derates.
+Your timer derates the model's delay arcs but not its checks, so the checks
+at the inputs carry no derate of the block's own clock and data paths.
+The model also leaves out the flat effects that only timing both netlists
+together shows (see Open misses).
+Where a margin is small, time the block from its netlist, SPEF and
+constraints instead.
 
-The tile routes on M1 to M5, and its M5 straps are its supply pins.
-The top joins them to its M8 straps by via stacks.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics.
+The top's SPEF covers only its own nets.
+For flat timing, read the tile's SPEF into each of the 16 instances
+(``read_spef -path``).
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints are written by OpenSTA from the project's
+constraints and load alone in any timer, with the netlist and the Liberty.
+Each input and output delay counts from the clock pin of the register nearest
+the mean clock arrival (``-reference_pin``).
+That register differs from corner to corner, so each mode has one file a
+corner.
+The header of each file gives the mean arrival in ps and the register.
+In a timer that does not take ``-reference_pin``, drop it and add the mean to
+each such delay.
+``make handoff`` checks every file in a fresh OpenSTA session against the
+project's constraints, and fails on a warning or on a difference of more than
+1 ps in the worst or total negative slack, setup or hold.
+
+Open misses
+-----------
+
+The tile is signed off (run 006).
+The top is not, and the misses below stand in ``signoff/pending`` until they
+are mended.
+The release run refreshes this list.
+
+In the shift mode, hold misses by 77.4 ps at SS and 54.2 ps at FF from
+``scan_in[32]`` straight into the first flop of the strip's compute chain,
+because the top puts no delay buffers at its scan inputs.
+Until that is mended, ``scan_in[32]`` must change no earlier than 77.4 ps
+after the mean clock arrival.
+
+Flat timing of both levels misses hold by 10.8 ps at SS and 13.3 ps at FF
+from the refill and ingress ports into the tiles' first registers, where the
+top's own sign-off reads +0.7 ps.
+Until that is mended, your ``refill_in`` and ingress inputs must not change
+before 13.3 ps after the mean clock arrival.
+
+Five port registers, the four write commands among them, are clocked up to
+64.4 ps before the mean at SS, against 58.8 ps allowed.
+The clock insertion to the latest register is 638.7 ps at SS against the
+specification's 595 ps, and the registers of the array spread over 129.2 ps
+at SS and 107.9 ps at TT against 100 ps.
+Inside a tile the spread is 80.3 ps against its 60 ps share.
+
+1,840 ports of the ingress, egress and refill buses meet a tile pin with no
+buffer between them, because there are no cell rows in the margins over and
+under the tiles.
+Your drivers on those inputs therefore see the tile's pins, and the tile's
+own cells drive those outputs.
+One net driven by a placement repeater has a slew of 344.6 ps against
+320 ps at SS.
+
+The static IR drop on ``VDD`` is 5.19% (36.3 mV) against the top's 2%, the
+same over every tile and the strip.
+The M9 straps are fed at one point a rail every 50 um and carry about 5 mA
+each from their point, so the mesh needs wider straps or more feed points.
+
+The GDS of the top has 1,323 markers of the 640 nm maximum width of M6 and
+294 markers of the V7 enclosure by M7, all in the grid's via stacks from M5
+to M8.
+
+The rest does not change the views: three of 50 mutants survive at the top
+(the bars are met), the four-state run of the RTL does not compile in
+Icarus within its 30 minutes while the run on the netlists passes, ``make
+ci`` takes 32 minutes against 20, and the top's figures are not yet recorded
+in the project's table of sign-off figures.

@@ -1,0 +1,67 @@
+# Hand-off views for the chip team
+
+HANDOFF_OUT ?= build/handoff
+HANDOFF_DEPS ?= top-gds tile-gds tile-abstract
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TILE ?= $(TILE)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_ENV = DESIGN=rre_top OUT=$(HANDOFF_TOP) TILE_OUT=$(HANDOFF_TILE) THREADS=$(THREADS)
+
+# Views copied from the build: source, view and the target that writes the source
+HANDOFF_COPIES = \
+  $(HANDOFF_TOP)/final.gds:rre_top/rre_top.gds:top-gds \
+  $(HANDOFF_TOP)/final.v:rre_top/rre_top.v:top-final \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/final_$(corner).spef:rre_top/rre_top_$(corner).spef:top-final) \
+  $(HANDOFF_TILE)/final.gds:rre_tile/rre_tile.gds:tile-gds \
+  $(HANDOFF_TILE)/final.v:rre_tile/rre_tile.v:tile-final \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/final_$(corner).spef:rre_tile/rre_tile_$(corner).spef:tile-final) \
+  $(HANDOFF_TILE)/rre_tile.lef:rre_tile/rre_tile.lef:tile-abstract \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/rre_tile_$(corner).lib:rre_tile/rre_tile_$(corner).lib:tile-abstract)
+
+# Views that the hand-off writes itself
+HANDOFF_WRITTEN := rre_top/rre_top.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),rre_top/rre_top_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),rre_top/rre_top_$(mode)_$(corner).sdc))
+
+.PHONY: handoff pin-table
+
+# The final views of both levels, the top's abstract, and its constraints by
+# mode and corner, each checked in a fresh sta session against the project's
+handoff: $(HANDOFF_DEPS)
+	rm -rf $(HANDOFF_OUT)/rre_top $(HANDOFF_OUT)/rre_tile $(HANDOFF_OUT)/logs $(HANDOFF_OUT)/MANIFEST
+	mkdir -p $(HANDOFF_OUT)/rre_top $(HANDOFF_OUT)/rre_tile $(HANDOFF_OUT)/logs
+	@for entry in $(HANDOFF_COPIES); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  if [ ! -s $$1 ]; then echo "handoff: FAIL missing $$1, which make $$3 writes"; exit 1; fi; \
+	  cp $$1 $(HANDOFF_OUT)/$$2 && echo "handoff: wrote $(HANDOFF_OUT)/$$2 from $$1" || exit 1; \
+	done
+	$(HANDOFF_ENV) VIEW=lef HANDOFF_VIEWS=$(HANDOFF_OUT)/rre_top \
+	  $(OPENROAD) -log $(HANDOFF_OUT)/logs/rre_top_lef.log flow/handoff_views.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) SDC=$(TOP_SDC) VIEW=$$corner HANDOFF_VIEWS=$(HANDOFF_OUT)/rre_top \
+	    $(OPENROAD) -log $(HANDOFF_OUT)/logs/rre_top_$$corner.log flow/handoff_views.tcl || exit 1; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    name=rre_top_$${mode}_$$corner; \
+	    $(HANDOFF_ENV) SDC=constraints/rre_top.$$mode.sdc MODE=$$mode CORNER=$$corner \
+	      HANDOFF_SDC=$(HANDOFF_OUT)/rre_top/$$name.sdc REFERENCE=$(HANDOFF_OUT)/logs/$$name.slack \
+	      $(OPENROAD) -log $(HANDOFF_OUT)/logs/$$name.log flow/handoff_sdc.tcl || exit 1; \
+	    CORNER=$$corner SDC=$(HANDOFF_OUT)/rre_top/$$name.sdc REFERENCE=$(HANDOFF_OUT)/logs/$$name.slack \
+	      NETLIST=$(HANDOFF_TOP)/final.v SPEF=$(HANDOFF_TOP)/final_$$corner.spef \
+	      TILE_LIB=$(HANDOFF_TILE)/rre_tile_$$corner.lib \
+	      sta -no_init -exit flow/handoff_sdc_check.tcl > $(HANDOFF_OUT)/logs/$${name}_check.log 2>&1; \
+	    status=$$?; grep '^handoff:' $(HANDOFF_OUT)/logs/$${name}_check.log; \
+	    [ $$status -eq 0 ] || { echo "handoff: FAIL see $(HANDOFF_OUT)/logs/$${name}_check.log"; exit 1; }; \
+	  done; \
+	done
+	python3 flow/handoff_manifest.py --out $(HANDOFF_OUT) \
+	  $(foreach entry,$(HANDOFF_COPIES),$(word 2,$(subst :, ,$(entry)))=$(word 3,$(subst :, ,$(entry)))) \
+	  $(foreach view,$(HANDOFF_WRITTEN),$(view)=handoff)
+
+# The pin table of the top in the integration guide, from the final database
+PIN_TABLE_DEPS ?= top-final
+PIN_TABLE_DB ?= $(TOP)/final.odb
+pin-table: $(PIN_TABLE_DEPS)
+	DB=$(PIN_TABLE_DB) TABLE=doc/pins_rre_top.rst $(OPENROAD) flow/pin_table.tcl
