@@ -1,6 +1,6 @@
 # Taffrail-RRE physical flow
 
-THREADS ?= 4
+THREADS ?= 8
 
 TILE := build/rre_tile
 TOP := build/rre_top
@@ -16,11 +16,13 @@ TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/rre_top.*.sdc) /opt/signoff
 # Kit views that the GDS stream reads
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
-CELL_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_LEF := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -exit
+# Wall time in seconds and peak memory in kB of each stage, beside its log
+TIMED := /usr/bin/time -f "%e %M" -o
 TOOLS := $(shell yosys -V; openroad -version)
 TILE_ENV := DESIGN=rre_tile OUT=$(TILE) THREADS=$(THREADS) SDC=$(TILE_SDC)
 TOP_VIEWS := $(TILE)/rre_tile.lef $(TILE)/rre_tile_ss.lib $(TILE)/rre_tile_tt.lib $(TILE)/rre_tile_ff.lib
@@ -70,129 +72,129 @@ top-gds: $(TOP)/final.gds
 $(TILE)/1_synth.sha: flow/synth.tcl $(COMMON) $(RTL) FORCE
 	$(stamp)
 $(TILE)/1_synth.v: $(TILE)/1_synth.sha
-	DESIGN=rre_tile OUT=$(TILE) RTL="$(RTL)" $(YOSYS) -l $(TILE)/logs/1_synth.log -c flow/synth.tcl
+	DESIGN=rre_tile OUT=$(TILE) RTL="$(RTL)" $(TIMED) $(TILE)/logs/1_synth.time $(YOSYS) -l $(TILE)/logs/1_synth.log -c flow/synth.tcl
 
 $(TILE)/2_floorplan.sha: flow/floorplan_tile.tcl flow/scan.tcl $(COMMON) $(TILE)/1_synth.v $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/2_floorplan.log flow/floorplan_tile.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/2_floorplan.time $(OPENROAD) -log $(TILE)/logs/2_floorplan.log flow/floorplan_tile.tcl
 
 $(TILE)/3_pdn.sha: flow/pdn_tile.tcl $(COMMON) $(TILE)/2_floorplan.odb FORCE
 	$(stamp)
 $(TILE)/3_pdn.odb: $(TILE)/3_pdn.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/3_pdn.log flow/pdn_tile.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/3_pdn.time $(OPENROAD) -log $(TILE)/logs/3_pdn.log flow/pdn_tile.tcl
 
 $(TILE)/4_1_gpl.sha: flow/global_place.tcl flow/scan.tcl $(COMMON) $(TILE)/3_pdn.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/4_1_gpl.odb: $(TILE)/4_1_gpl.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/4_1_gpl.log flow/global_place.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/4_1_gpl.time $(OPENROAD) -log $(TILE)/logs/4_1_gpl.log flow/global_place.tcl
 
 $(TILE)/4_place.sha: flow/place.tcl $(COMMON) $(TILE)/4_1_gpl.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/4_place.odb: $(TILE)/4_place.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/4_place.log flow/place.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/4_place.time $(OPENROAD) -log $(TILE)/logs/4_place.log flow/place.tcl
 
 $(TILE)/5_cts.sha: flow/cts_tile.tcl $(COMMON) $(TILE)/4_place.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/5_cts.odb: $(TILE)/5_cts.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/5_cts.log flow/cts_tile.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/5_cts.time $(OPENROAD) -log $(TILE)/logs/5_cts.log flow/cts_tile.tcl
 
 $(TILE)/6_1_grt.sha: flow/global_route.tcl $(COMMON) $(TILE)/5_cts.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/6_1_grt.odb: $(TILE)/6_1_grt.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/6_1_grt.log flow/global_route.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/6_1_grt.time $(OPENROAD) -log $(TILE)/logs/6_1_grt.log flow/global_route.tcl
 
 $(TILE)/6_route.sha: flow/route.tcl $(COMMON) $(TILE)/6_1_grt.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/6_route.odb: $(TILE)/6_route.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/6_route.log flow/route.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/6_route.time $(OPENROAD) -log $(TILE)/logs/6_route.log flow/route.tcl
 
 $(TILE)/6_eco.sha: flow/eco.tcl flow/extract.tcl $(COMMON) $(TILE)/6_route.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/6_eco.odb: $(TILE)/6_eco.sha
-	$(TILE_ENV) STAGE=6_route $(OPENROAD) -log $(TILE)/logs/6_route_extract.log flow/extract.tcl
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/6_eco.log flow/eco.tcl
+	$(TILE_ENV) STAGE=6_route $(TIMED) $(TILE)/logs/6_route_extract.time $(OPENROAD) -log $(TILE)/logs/6_route_extract.log flow/extract.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/6_eco.time $(OPENROAD) -log $(TILE)/logs/6_eco.log flow/eco.tcl
 
 $(TILE)/final.sha: flow/finish.tcl $(COMMON) $(TILE)/6_eco.odb $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.sdc \
   $(TILE)/final_ss.spef $(TILE)/final_tt.spef $(TILE)/final_ff.spef &: $(TILE)/final.sha
-	$(TILE_ENV) $(OPENROAD) -log $(TILE)/logs/final.log flow/finish.tcl
+	$(TILE_ENV) $(TIMED) $(TILE)/logs/final.time $(OPENROAD) -log $(TILE)/logs/final.log flow/finish.tcl
 
 $(TILE)/gds.sha: flow/gds.py $(TILE)/final.def FORCE
 	$(stamp)
 $(TILE)/final.gds: $(TILE)/gds.sha
-	klayout -zz -rd design=rre_tile -rd def_file=$(TILE)/final.def -rd "lef_files=$(TECH_LEF) $(CELL_LEF)" \
-	  -rd gds_files=$(CELL_GDS) -rd out_file=$@ -r flow/gds.py > $(TILE)/logs/gds.log
+	$(TIMED) $(TILE)/logs/gds.time klayout -zz -rd design=rre_tile -rd def_file=$(TILE)/final.def -rd "lef_files=$(TECH_LEF) $(CELL_LEF)" \
+	  -rd "gds_files=$(CELL_GDS)" -rd out_file=$@ -r flow/gds.py > $(TILE)/logs/gds.log
 
 # Tile abstract from the routed tile, each view in a session of its own
 $(TILE)/abstract.sha: flow/abstract.tcl $(COMMON) $(TILE)/final.odb \
   $(TILE)/final_ss.spef $(TILE)/final_tt.spef $(TILE)/final_ff.spef $(TILE_CONSTRAINTS) FORCE
 	$(stamp)
 $(TILE)/rre_tile.lef: $(TILE)/abstract.sha
-	$(TILE_ENV) VIEW=lef $(OPENROAD) -log $(TILE)/logs/abstract_lef.log flow/abstract.tcl
+	$(TILE_ENV) VIEW=lef $(TIMED) $(TILE)/logs/abstract_lef.time $(OPENROAD) -log $(TILE)/logs/abstract_lef.log flow/abstract.tcl
 $(TILE)/rre_tile_%.lib: $(TILE)/abstract.sha
-	$(TILE_ENV) VIEW=$* $(OPENROAD) -log $(TILE)/logs/abstract_$*.log flow/abstract.tcl
+	$(TILE_ENV) VIEW=$* $(TIMED) $(TILE)/logs/abstract_$*.time $(OPENROAD) -log $(TILE)/logs/abstract_$*.log flow/abstract.tcl
 
 # Top
 $(TOP)/1_synth.sha: flow/synth.tcl $(COMMON) $(RTL) FORCE
 	$(stamp)
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha
-	DESIGN=rre_top OUT=$(TOP) RTL="$(RTL)" $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl
+	DESIGN=rre_top OUT=$(TOP) RTL="$(RTL)" $(TIMED) $(TOP)/logs/1_synth.time $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/synth.tcl
 
 $(TOP)/2_floorplan.sha: flow/floorplan_top.tcl flow/scan.tcl $(COMMON) $(TOP)/1_synth.v \
   $(TILE)/rre_tile.lef $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/floorplan_top.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/2_floorplan.time $(OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/floorplan_top.tcl
 
 $(TOP)/3_pdn.sha: flow/pdn_top.tcl $(COMMON) $(TOP)/2_floorplan.odb $(TILE)/rre_tile_ss.lib FORCE
 	$(stamp)
 $(TOP)/3_pdn.odb $(TOP)/power_sources.toml &: $(TOP)/3_pdn.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn_top.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/3_pdn.time $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn_top.tcl
 
 $(TOP)/4_1_gpl.sha: flow/global_place.tcl flow/scan.tcl $(COMMON) $(TOP)/3_pdn.odb \
   $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/4_1_gpl.odb: $(TOP)/4_1_gpl.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_1_gpl.log flow/global_place.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/4_1_gpl.time $(OPENROAD) -log $(TOP)/logs/4_1_gpl.log flow/global_place.tcl
 
 $(TOP)/4_place.sha: flow/place.tcl flow/broadcast.tcl $(COMMON) $(TOP)/4_1_gpl.odb $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/4_place.odb: $(TOP)/4_place.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/4_place.time $(OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
 
 $(TOP)/5_cts.sha: flow/cts_top.tcl $(COMMON) $(TOP)/4_place.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/5_cts.log flow/cts_top.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/5_cts.time $(OPENROAD) -log $(TOP)/logs/5_cts.log flow/cts_top.tcl
 
 $(TOP)/6_1_grt.sha: flow/global_route.tcl $(COMMON) $(TOP)/5_cts.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/6_1_grt.odb: $(TOP)/6_1_grt.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/global_route.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_1_grt.time $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/global_route.tcl
 
 $(TOP)/6_route.sha: flow/route.tcl $(COMMON) $(TOP)/6_1_grt.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/6_route.odb: $(TOP)/6_route.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/6_route.log flow/route.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_route.time $(OPENROAD) -log $(TOP)/logs/6_route.log flow/route.tcl
 
 $(TOP)/6_eco.sha: flow/eco.tcl flow/extract.tcl $(COMMON) $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/6_eco.odb: $(TOP)/6_eco.sha
-	$(TOP_ENV) STAGE=6_route $(OPENROAD) -log $(TOP)/logs/6_route_extract.log flow/extract.tcl
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/6_eco.log flow/eco.tcl
+	$(TOP_ENV) STAGE=6_route $(TIMED) $(TOP)/logs/6_route_extract.time $(OPENROAD) -log $(TOP)/logs/6_route_extract.log flow/extract.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_eco.time $(OPENROAD) -log $(TOP)/logs/6_eco.log flow/eco.tcl
 
 $(TOP)/final.sha: flow/finish.tcl $(COMMON) $(TOP)/6_eco.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc \
   $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef &: $(TOP)/final.sha
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/final.log flow/finish.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/final.time $(OPENROAD) -log $(TOP)/logs/final.log flow/finish.tcl
 
 $(TOP)/gds.sha: flow/gds.py $(TOP)/final.def $(TILE)/rre_tile.lef $(TILE)/final.gds FORCE
 	$(stamp)
 $(TOP)/final.gds: $(TOP)/gds.sha
-	klayout -zz -rd design=rre_top -rd def_file=$(TOP)/final.def \
+	$(TIMED) $(TOP)/logs/gds.time klayout -zz -rd design=rre_top -rd def_file=$(TOP)/final.def \
 	  -rd "lef_files=$(TECH_LEF) $(CELL_LEF) $(TILE)/rre_tile.lef" \
 	  -rd "gds_files=$(CELL_GDS) $(TILE)/final.gds" -rd out_file=$@ -r flow/gds.py > $(TOP)/logs/gds.log
 
@@ -211,17 +213,36 @@ DB ?= build/$(LEVEL)/$(CHECK_STAGE).odb
 check-floorplan: $(DB)
 	DESIGN=$(LEVEL) OUT=build/$(LEVEL) DB=$(DB) $(OPENROAD) flow/check_floorplan.tcl
 
-# Checks of every landing: the model's tests, the tile through global placement
-# with its floorplan check, the early sign-off of both levels, and the bench and
-# coverage at both levels with mutants at the top
-CI_CORES ?= 8
-ci: tile-gpl top-synth
-	python3 -m pytest -q model/test_rre_model.py
-	$(MAKE) check-floorplan LEVEL=rre_tile CHECK_STAGE=4_1_gpl
-	signoff run signoff/rre_tile.toml --early $(TILE)/4_1_gpl.odb
-	signoff run signoff/rre_top.toml --early $(TOP)/1_synth.v
-	signoff run signoff/rre_tile.toml -j $(CI_CORES) --only lock,design,bench,coverage --out build/ci/rre_tile
-	signoff run signoff/rre_top.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/ci/rre_top
+# Checks of every landing, run side by side with a log each in build/ci/logs
+# The top's mutants take every core but four, because their build and runs are
+# the longest step. The flow stages keep THREADS=4, which is part of their stamps.
+CI_CORES ?= 14
+CI_LOGS := build/ci/logs
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci: six steps side by side on $(CI_CORES) cores, logs in $(CI_LOGS)"; \
+	start=$$(date +%s); \
+	mutant_cores=$$(( $(CI_CORES) > 6 ? $(CI_CORES) - 4 : 2 )); \
+	step() { name=$$1; shift; { "$$@"; echo $$? > $(CI_LOGS)/$$name.status; } > $(CI_LOGS)/$$name.log 2>&1; \
+	  echo "ci: $$name finished after $$(( $$(date +%s) - start )) s with status $$(cat $(CI_LOGS)/$$name.status)"; }; \
+	step model python3 -m pytest -q model/test_rre_model.py & \
+	step tile_early sh -c '$(MAKE) --no-print-directory THREADS=4 tile-gpl \
+	  && $(MAKE) --no-print-directory THREADS=4 check-floorplan LEVEL=rre_tile CHECK_STAGE=4_1_gpl \
+	  && signoff run signoff/rre_tile.toml --early $(TILE)/4_1_gpl.odb' & \
+	step top_early sh -c '$(MAKE) --no-print-directory THREADS=4 top-synth \
+	  && signoff run signoff/rre_top.toml --early $(TOP)/1_synth.v' & \
+	step tile_function signoff run signoff/rre_tile.toml -j 2 --only lock,design,bench,coverage --out build/ci/rre_tile & \
+	step top_function signoff run signoff/rre_top.toml -j 2 --only lock,design,bench,coverage --out build/ci/rre_top & \
+	step top_mutants signoff run signoff/rre_top.toml -j $$mutant_cores --only mutants --out build/ci/rre_top_mutants & \
+	wait; \
+	passed=0; failed=""; \
+	for name in model tile_early top_early tile_function top_function top_mutants; do \
+	  if [ "$$(cat $(CI_LOGS)/$$name.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$name"; echo "ci: $$name failed, last lines of $(CI_LOGS)/$$name.log:"; tail -n 20 $(CI_LOGS)/$$name.log; fi; \
+	done; \
+	echo "ci: done in $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi
 
 # Source points of the top's supply, committed for the sign-off configuration
 signoff/rre_top.sources.toml: $(TOP)/power_sources.toml
@@ -242,3 +263,6 @@ clean:
 
 # The project's own sign-off scripts
 include checks/checks.mk
+
+# Views for the chip team
+include flow/handoff.mk

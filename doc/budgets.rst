@@ -119,6 +119,20 @@ Because the tile has no locked port limits, its sign-off configuration must
 list these figures as its port entries.
 If you change a budget here, change it there too.
 
+Tile views
+~~~~~~~~~~
+
+The top times each tile by its Liberty view, one for each corner.
+Each view is written with the tile's clock pin switching at the largest slew
+that the top's tree gives a tile clock pin, which is 46, 40 and 37 ps at SS,
+TT and FF (the top's global route of run 008).
+The checks of a view are single values taken at that slew, and at a slew of
+0 they would clock the tile's registers early and hide hold misses at the top.
+The tool that writes the views leaves the 5% derates out of its setup and
+hold arcs, so the flow times every input of the routed tile again with the
+derates and writes those margins into the arcs.
+If the top's tree changes, measure the slews again.
+
 Gate lead
 ~~~~~~~~~
 
@@ -142,12 +156,13 @@ judges the budgets after the tree.
 Commands and reset
 ~~~~~~~~~~~~~~~~~~
 
-The write command, the issue command and ``rst_n`` each leave a strip
-register clocked between 505 and 595 ps.
-The issue command and ``rst_n`` are loaded into registers of the tile, which
-are clocked in the same range.
-The write command is loaded into its register too, and it also enables the
-gate of the second capture register of its link in the same cycle.
+The issue command and ``rst_n`` each leave a strip register clocked between
+505 and 595 ps, and are loaded into registers of the tile, which are clocked
+in the same range.
+The write command leaves a register on the early tap, 40 ps ahead of the
+strip's registers.
+It is loaded into a register of the tile too, and it also enables the gate of
+the second capture register of its link in the same cycle.
 The tile keeps 200 ps for its pin buffer, the wire and the setup, which gives
 1,176 - 35 - 200 = 941.
 For the write command that counts from the gates, which makes 821 after the
@@ -157,8 +172,14 @@ The die then has 941 ps from the mean clock arrival for the clock to output
 of the strip register (about 100 ps), the 5% clock derates (about 45 ps), the
 spread of the strip register's clock above the tile's mean (up to 55 ps) and
 the bus (about 480 ps).
-That leaves it about 260 ps in hand before the data derate, and 140 ps for
-the write command.
+That leaves it about 260 ps in hand before the data derate.
+The write command has 821 ps for the same items, and its register is clocked
+40 ps before the mean instead of up to 55 ps after it, which leaves about
+235 ps on paper.
+Note that the write command missed its setup into tiles 14 and 15 by 19 ps
+at the first global route of run 007, with its register on the strip's
+branch, while this count gave it 140 ps there.
+Flat timing of the write command decides, not this count.
 
 Stall
 ~~~~~

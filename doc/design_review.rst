@@ -228,3 +228,102 @@ with nothing run.
      - The read-data register of the bridge has no reset and loads only when
        the compute side performs an access.
      - ``test=bridge_reset``
+
+Third review
+------------
+
+A third review read the changed sections of the specification (the margins
+of the floorplan, the clock structure, the power grid, the split of the IR
+limit and the tile views of *Timing budgets*) against the requirements and
+the locked limits, by reading and arithmetic alone, with nothing of the flow
+or the sign-off run.
+The margins, the tile views and the split of the IR limit showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The stall register now hangs on the strip's branch and may be clocked
+       at 595 ps, while the stall table still takes 505 ps and an 85 ps lead.
+       With the gates of tile 15 at 420 ps, the table's own items (175 ps of
+       lead, about 50 ps of clock derate, 160 ps of clock to output and gate
+       setup, 730 ps of wire and tile, 45 ps of data derate) leave about
+       -19 ps, so the wide margin claimed in Clock structure is not shown,
+       and no flat timing has been run with the register there. The table
+       also counts the gate setup twice, because *Timing budgets* puts it
+       inside the tile's 250 ps.
+     - serious
+     - The table takes the launch at 595 ps, counts the gate setup once
+       inside the tile's 250 ps and leaves about +45 ps (about +100 ps at
+       the strip's mean near 540 ps). Clock structure says that flat timing
+       must confirm it. This supersedes the early tap of R17 for the stall.
+       Applied to the specification.
+     - flat timing of the stall path into every tile (``check-flat``), setup
+       at SS and hold at FF, on the next routed top
+   * - R21
+     - Command paths and *Timing budgets* (Commands and reset) still put the
+       write command on a strip register between 505 and 595 ps with no lead
+       term. It ends at the gates of the second capture registers, which lead
+       the tile's mean by about 120 ps, and now leaves the early tap. Without
+       a lead it missed setup into tiles 14 and 15 by 19 ps at the first
+       global route of run 007, where the count gave it 140 ps.
+     - minor
+     - Both sections put the write command on the early tap, 40 ps ahead,
+       with about 235 ps on paper, and say that the count proved optimistic
+       in run 007, so flat timing decides. Applied to both documents.
+     - flat timing of the write commands into the gates of tiles 14 and 15
+       (``check-flat``), and the sign-off command's clocks check of their
+       port skew
+   * - R22
+     - Clock structure keeps 370 ps to the tile pins with SLVT buffers. Run
+       008 built the tree of SLVT BUFx12f and read 425 ps at the pins and
+       621 ps at the strip's registers at SS, which the tree aims at the
+       tiles' mean (425 ps and the tile's 189 ps of run 006 make 614 ps).
+       The mean alone is past the 595 ps limit on any register, and the
+       strip's registers fall outside the 505 to 595 ps that the stall and
+       command budgets assume.
+     - serious
+     - The split carries the top's measured 425 ps and gives the tile about
+       165 ps, which its SLVT tree must show once it is built, or the top's
+       repeater size and span are chosen again for the double-width wire.
+       Clock structure and the split then state the achieved figures.
+     - the skew and insertion script (``check-skew``) at SS on the next
+       routed top, and the tile's mean clock arrival in its sign-off
+   * - R23
+     - Clock structure rested the 100 ps window on a tile spread of 50 ps at
+       most, while the split gives the tile 60 ps and run 006 measured
+       80.3 ps. At run 007's extremes (129.2 ps at SS from the early tap,
+       74 ps ahead, to the latest registers of tile 6) a 40 ps lead gives
+       about 95 ps at SS, without the 10 ps kept in hand.
+     - serious
+     - Clock structure derives the window from the split's figures (30 ps
+       between pins and 60 ps in a tile make a span of 90 ps) and keeps the
+       lead within half of that span. The tile's tree must meet its 60 ps.
+       The text is applied; the tile's tree is not.
+     - the skew and insertion script (``check-skew``) at SS, TT and FF, and
+       the tile's clock skew in its sign-off
+   * - R24
+     - The mesh is sized from a point's 4.9 mA spread evenly over a cell of
+       50 by 50 um (about 4 mV). The same section says the analysis draws
+       each tile's current at the middle of its straps, along the M8 pair at
+       mid-height. A resistor-mesh calculation of one 50 um column (M9 of a
+       rail every 6.25 um, M8 every 12 um, 0.2 ohm per um of 2 um strap,
+       14.8 mA along the mid-height strap, points at mid-height and 50 um
+       above and below) gives about 7.8 mV, and 5.4 mV with the current
+       spread evenly. With the 10 to 11 mV of the path through the
+       single-cut stacks the top reaches about 18 mV, 2.5 to 2.7% of 0.7 V,
+       against its 2.5%. The 2.07% and 2.12% quoted stand in no run record.
+     - serious
+     - The derivation takes the load where the analysis draws it, and the
+       grid gains margin along the mid-height line, for example a second
+       strap of each rail beside the pair, which also shares the stack
+       current. The figures quoted from an analysis are recorded in a run
+       record first.
+     - the sign-off command's ir check of the top on the next whole run,
+       against 2.5% on ``VDD`` and ``VSS``

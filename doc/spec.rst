@@ -477,6 +477,10 @@ tile 0 next to the strip, all in R0 orientation.
 The west edge of each tile therefore faces the strip.
 The channels between neighbours are 12 um wide at most and hold only the
 repeaters and clock buffers of the top.
+The margins of 4.32 um over and under the tiles hold cell rows for the top's
+port buffers, one beside each pin of the tiles' buses, and for the hold
+buffers of the paths from those ports into the tiles.
+Global placement keeps the top's logic out of the channels and margins.
 
 Inside a tile the data flows from north to south.
 Capture and the queues are placed under the north edge, the converters and
@@ -572,8 +576,8 @@ Clock structure
 ---------------
 
 ``clk`` enters at the west edge at mid-height.
-A balanced tree of top buffers in the channels, on M6 and M7 with double
-width and double spacing, reaches the clock pin of each tile at mid-height on
+A balanced tree of top buffers in the channels, on M6 and M7, reaches the
+clock pin of each tile at mid-height on
 its west edge.
 About 970 um of wire to the far tile costs near 370 ps at SS with SLVT
 buffers.
@@ -595,16 +599,27 @@ OCV is taken in the timing checks themselves and not in the skew.
 The insertion delay from the ``clk`` pin to any register must be 595 ps at
 most at SS.
 
-The stall register that drives the bus is clocked from an early tap near
-505 ps, and every other compute register, the copy of the stall included,
-between 505 and 595 ps.
-This keeps the spread at 90 ps, inside the skew limit, and leaves the stall
-path about 75 ps of slack (see Budgets).
-A stall register clocked near the 420 ps of the gates would make the skew
-about 175 ps.
+The stall register that drives the bus hangs on the strip's own branch with
+the other strip registers, between 505 and 595 ps.
+Its path to the gates of the far tile closes without a lead of its own, by
+about 45 ps on paper at the latest launch (see Budgets), and flat timing of
+both levels must confirm it.
 The four write-command registers of the links also reach clock-gate enables
-in every tile (the second capture registers), so they share the stall's early
-tap.
+in every tile (the second capture registers), whose gates are clocked about
+120 ps before the mean of the tile's registers.
+They hang on an early tap 40 ps ahead of the strip's registers.
+The lead covers their setup into the gates of the far tiles and keeps them
+inside the port skew allowance of their inputs.
+With the tile pins within 30 ps of each other and the tile's own spread at
+60 ps at most, the tiles' registers span 90 ps around the strip's aim.
+The write commands, 40 ps ahead of it, stay inside that span as long as the
+lead is no larger than half of it, so every compute register stays inside
+one window of 100 ps at each corner.
+
+The buffers of the top's tree are SLVT, as are the clock buffers of the
+tile's tree.
+Both trees keep well within the 25% SLVT share, since they hold about 5,000
+of the array's 558,000 cells.
 
 Broadcast bus
 -------------
@@ -621,16 +636,59 @@ channels and therefore 8 repeater stages.
 Power grid
 ----------
 
-Each tile has M1 and M2 rails and M5 straps, and exports the straps as its
-supply pins.
+Each tile has M1 and M2 rails and M5 straps 0.12 um wide, and exports the
+straps as its supply pins.
 The top has a mesh on M8 and M9, which is joined to the M5 straps of the
-tiles by via stacks where its M8 straps cross them.
+tiles, and to its own M5 straps in the strip and channels, by via stacks
+where its M8 straps cross them.
 The supply enters from bumps, which are modeled as one source point for each
 rail every 50 um on the M9 straps.
+The points stand in columns 50 um apart, centred on the die, and in three rows
+at the tiles' mid-height and 50 um above and below it.
 
 The static IR drop limit is 3% on each rail.
-Because the drops of the two levels add, the limit is split into 2% for the
-top and 1% for each tile.
+Because the drops of the two levels add, the limit is split into 2.5% for the
+top and 0.5% for each tile.
+
+=====  ======  ========  ========  =============================================
+Layer  Width   Spacing   Pitch     Placement
+=====  ======  ========  ========  =============================================
+M8     2.0 um  1.0 um    12 um     ``VSS`` and ``VDD`` pairs, one of them
+                                   astride the tiles' mid-height
+M9     2.0 um  1.125 um  6.25 um   one ``VDD`` and ``VSS`` pair astride each
+                                   source column
+=====  ======  ========  ========  =============================================
+
+Each via stack from M5 to M8 is split into single cuts 0.12 um apart.
+A stack drawn as one array would take the width of the M8 strap on M6, which
+may be 640 nm wide at most, and would leave its end cuts on M7 without their
+11 nm enclosure.
+The stacks block M6 across the tiles where the M8 straps cross, so the M8
+straps cover a third of the height and leave the rest of M6 to the signals.
+
+The widths and pitches follow from the current of each source point.
+At 207 mW the block draws 296 mA on each rail, and the 60 points of a rail
+share it at about 4.9 mA each.
+Straps of width w at pitch p act as a sheet of 0.4 p / w ohm per square,
+which is 2.4 ohm on M8 and 1.25 ohm on M9.
+The current of a point spreads over its cell of 50 by 50 um and drops about
+half of its current times the geometric mean of the two sheets (1.7 ohm),
+which is about 4 mV.
+Both layers stay at the deck's maximum width of 2 um, and long straps keep the
+deck's spacing of 1 um.
+The pitch of 6.25 um puts every eighth M9 strap of a rail on a source column.
+
+The top's analysis draws each tile's current at the middle of the tile's M5
+straps, about 2 mA a strap.
+From there the current runs along the strap to the nearest cuts, which lie at
+least 0.5 um away because of the spacing of the M8 pair, and through the
+chain of single-cut stacks.
+With 3.9 ohm per um of strap, 11.8 ohm a V5 cut and 8.2 ohm a V6 or V7 cut,
+this path drops about 10 mV, which is why the M8 pair sits astride the
+mid-height and the mesh is sized to about 4 mV.
+An analysis of this grid, rebuilt on the routed top of run 007 with the
+resistances of the sign-off, gave 2.07% on ``VDD`` and 2.12% on ``VSS``, the
+worst at tile terminals.
 
 Budgets
 -------
@@ -643,38 +701,48 @@ Stall path
 
 The stall path runs from the stall register in the strip to a clock-gate
 enable in tile 15.
-The stall register is clocked near 505 ps and the gates of the tile near
-420 ps, so the capture clock leads by about 85 ps.
+The stall register hangs on the strip's own branch, which the tree aims at
+the mean clock arrival of the tiles' registers (about 540 ps), and it may be
+clocked as late as 595 ps.
+The gates of the tile are clocked near 420 ps, so the capture clock leads by
+up to 175 ps.
+The table takes that latest launch.
 
 =================================================================  ======
 Item                                                               ps
 =================================================================  ======
 period                                                             1,176
 setup uncertainty                                                  -35
-clock derates, 5% of the launch and capture clock paths beyond     -45
+clock derates, 5% of the launch and capture clock paths beyond     -50
 their common part
-lead of the capture clock (505 ps against 420 ps)                  -85
-clock to output of the stall register (SDFHx1) and setup of the    -160
-gate
-left for wire, repeaters, tile fanout and enable logic, before     851
-the data derate
+lead of the capture clock (595 ps against 420 ps)                  -175
+clock to output of the stall register (SDFHx1)                     -100
+left for wire, repeaters, tile fanout, enable logic and the        816
+setup of the gate, before the data derate
 =================================================================  ======
 
 The wire to tile 15 is about 950 um of M6 with a BUFx12f in every second
 channel, at about 60 ps a stage.
 Eight stages come to about 480 ps.
-The constraints of the tile allow the stall 250 ps from its pin to the last
-gate enable, which makes 730 ps.
-The 5% data derate on about 890 ps of data path takes about 45 ps, which
-leaves about 75 ps of slack.
+The constraints of the tile allow the stall 250 ps from its pin, the setup of
+the last gate enable included (see *Timing budgets*), which makes 730 ps.
+The 5% data derate on about 830 ps of data path takes about 40 ps, which
+leaves about 45 ps of slack.
+A stall register clocked at the strip's mean keeps about 100 ps.
+Flat timing of both levels has not yet been run with the register on this
+branch.
+Run 007, with the register on an early tap 74 ps ahead, gave +268.9 ps.
 Hold from the stall register to tile 0 is checked at FF.
 
 Command paths
 ~~~~~~~~~~~~~
 
-The write command, the issue command and the reset of the tiles go from
-strip registers to tile registers, both clocked between 505 and 595 ps.
+The issue command and the reset of the tiles go from strip registers to tile
+registers, both clocked between 505 and 595 ps.
 They need no clock lead term, and have about 950 ps for the same wire.
+The write command also ends at the gate of the second capture register in
+every tile, whose clock leads, so it leaves the early tap 40 ps ahead of the
+strip's registers (see Clock structure).
 Each has a row in the constraints of the tile (see *Timing budgets*).
 
 Stages
@@ -701,7 +769,7 @@ clock insertion at SS,         370 ps                   200 ps             595 p
 ``clk`` pin to any register                                                kept in hand
 clock skew across the array    30 ps between tile pins  60 ps in a tile    100 ps at most, 10 ps
                                                                            kept in hand
-static IR drop, each rail      2%                       1%                 3%
+static IR drop, each rail      2.5%                     0.5%               3%
 =============================  =======================  =================  ========================
 
 The port budgets of the die are the input and output delays of the

@@ -136,36 +136,39 @@ if {$design eq "rre_top"} {
   check macros [expr {!$illegal}] [expr {$illegal ? $message : "inside the die, on the grid, apart"}]
 }
 
-# Blockages over the tiles and channels, and no cell of the top over a tile
+# Blockages over the tiles and channels, and no cell of the top over a tile.
+# The margins north and south of the tiles are left to repair.
 if {$design eq "rre_top"} {
-  set hard 0
+  set columns 0
   set soft 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     foreach {lane inst} $tiles {
       set tile [$inst getBBox]
       if {[$box xMin] <= [$tile xMin] && [$box xMax] >= [$tile xMax] &&
-          [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax] && ![$blockage isSoft]} {
-        incr hard
+          [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax] && [$blockage isSoft]} {
+        incr columns
       }
     }
     if {[$blockage isSoft]} {
       incr soft
     }
   }
-  check tile_blockages [expr {$hard == 16}] "$hard of 16 tile columns blocked for placement"
-  check channel_blockages [expr {$soft == 15}] "$soft of 15 channels kept for repeaters in global placement"
+  check tile_blockages [expr {$columns == 16}] "$columns of 16 tile columns kept from global placement"
+  check channel_blockages [expr {$soft - $columns == 15}] \
+    "[expr {$soft - $columns}] of 15 channels kept for repeaters in global placement"
   set over 0
   foreach inst $cells {
     set box [$inst getBBox]
     dict for {lane tile} $tiles {
       set tile_box [$tile getBBox]
-      if {[$box xMin] < [$tile_box xMax] && [$box xMax] > [$tile_box xMin]} {
+      if {[$box xMin] < [$tile_box xMax] && [$box xMax] > [$tile_box xMin] &&
+          [$box yMin] < [$tile_box yMax] && [$box yMax] > [$tile_box yMin]} {
         incr over
       }
     }
   }
-  check keep_out [expr {$over == 0}] "$over cells of the top over a tile column"
+  check keep_out [expr {$over == 0}] "$over cells of the top over a tile"
 }
 
 # Pins: side and layer

@@ -18,8 +18,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set flop_cell DFFHQNx1_ASAP7_75t_L
 set scan_flop_cell SDFHx1_ASAP7_75t_L
 
-# Cells kept out of mapping and repair
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Cells kept out of mapping and repair. SLVT cells are read for the clock trees,
+# which place them by name, and for the last setup repairs.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set flavours {L SL}
 
 # Synthesis
 set synth_flavour L
@@ -49,37 +51,47 @@ set route_min_layer(rre_top) M2
 set route_max_layer(rre_top) M7
 set clock_min_layer M4
 
-# Routing: global-route adjustments by layer, and the fill that closes every row
+# Routing: global-route adjustments by layer, and the fill that closes every
+# row, of each flavour, since a gap beside an SLVT cell takes SLVT fill
 set route_adjustments(rre_tile) {M2 0.5 M3 0.35 M4 0.2 M5 0.15}
 set route_adjustments(rre_top) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill_cells {}
+foreach flavour $flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Clock tree of the tile, by level: root buffers beside the clock pin, the
-# gates or stand-ins for them, one driver or more beside each, and leaves
+# gates or stand-ins for them, one driver or more beside each, and leaves.
+# The buffers are SLVT, and the gates keep LVT in a size set by their drivers.
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_root_loads 6
-set clock_standin_buffer BUFx4_ASAP7_75t_L
+set clock_standin_buffer BUFx4_ASAP7_75t_SL
 set clock_standin_loads 24
 set clock_gate_pull 0.4
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set clock_driver_leaves 8
-set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_leaf_loads 24
 set clock_leaf_span 30
-set clock_balance_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set clock_balance_tolerance 12
-set clock_port_lead 40
+set clock_balance_sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set clock_balance_passes 2
+set clock_balance_tolerance 8
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_port_lead 20
 set clock_driver_slew 45
 
-# Timing repair, with a hold margin for the flat timing of both levels, and more
-# after global routing for the error of its estimate against extraction
+# Timing repair, with a setup margin for the error of the estimates, a hold
+# margin for the flat timing of both levels, and more hold margin after global
+# routing for the error of its estimate against extraction
+set setup_margin 10
 set hold_margin(cts) 5
 set hold_margin(global_route) 10
 
-# Buffers that delay each scan input, whose shift path no repair sees
-set scan_in_delay 5
 
 # Scan chains: clock, input and output port
 set scan_chains(rre_tile) {
@@ -122,8 +134,10 @@ proc read_libraries {{corners SS}} {
     if {[llength $corners] > 1} {
       set options [list -corner $corner]
     }
-    foreach lib [liberty_files L $corner] {
-      read_liberty {*}$options $lib
+    foreach flavour $::flavours {
+      foreach lib [liberty_files $flavour $corner] {
+        read_liberty {*}$options $lib
+      }
     }
     if {$design eq "rre_top"} {
       read_liberty {*}$options $::env(TILE_OUT)/rre_tile_[string tolower $corner].lib
@@ -299,10 +313,66 @@ proc strap_intervals {from to} {
   return $intervals
 }
 
+# Buffer the scan ports, which buffer_ports skips because the functional
+# constraints hold them. Each buffer stands at its port, as buffer_ports puts
+# its own.
+proc buffer_scan_ports {} {
+  global buffer_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  foreach name [concat [ports {scan_in*}] [ports {scan_out*}]] {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set inner [odb::dbNet_create $block [string map {[ _ ] {}} $name]_port]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $master [string map {[ _ ] {}} $name]_port_buffer]
+    if {[$port getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax])}] \
+      [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
 # Leave the scan enable free after the constraints hold it, so that hold repair
 # also sees the shift paths
 proc free_scan_ports {} {
   unset_case_analysis [get_ports scan_en]
+}
+
+# Repair setup on the routed estimate or the routed level with SLVT cells
+# allowed, which repair swaps in on the failing paths only. The earlier stages
+# repair with LVT alone, which leaves the swaps for the paths that still fail.
+proc repair_setup {} {
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use [lsearch -all -inline -not -exact $::dont_use *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $::setup_margin -verbose
+  set_dont_use $::dont_use
+}
+
+# Repair hold in the functional mode and then in the shift mode. The functional
+# constraints hold the scan inputs at 0, so only the shift mode's constraints
+# show the paths from them into the first flop of each chain.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -verbose
+  read_constraints [string map {.func. .shift.} $::env(SDC)]
+  unset_case_analysis [get_ports {scan_in* scan_out*}]
+  set_propagated_clock [all_clocks]
+  puts "repair: hold in the shift mode"
+  repair_timing -hold -hold_margin $margin -verbose
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  free_scan_ports
 }
 
 # Stage report: slack, clock arrival, cells and utilization

@@ -15,32 +15,7 @@ set_dont_use $dont_use
 # Buffer the ports, so that every one that switches has a cell of its own and
 # hold repair can delay the inputs
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
-
-# Buffer and delay the scan inputs, which buffer_ports skips under case analysis.
-# The functional constraints hold them, so hold repair never sees the shift path
-# into the first flop of a chain, which can be clocked after the mean arrival
-# that the input's budget counts from.
-set block [ord::get_db_block]
-foreach name [ports {scan_in*}] {
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  set loads [$net getITerms]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  for {set stage 0} {$stage < $scan_in_delay} {incr stage} {
-    set base [string map {[ _ ] {}} $name]_delay_$stage
-    set next [odb::dbNet_create $block $base]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $next
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${base}_buffer]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    set net $next
-  }
-}
+buffer_scan_ports
 
 # Estimate clock wires as M5, which has a third of the resistance that the platform assumes
 set_wire_rc -clock -layer $clock_wire_layer
@@ -98,19 +73,81 @@ proc centre {loads} {
   return [list $x $y]
 }
 
-# Mean clock arrival over the registers below a tree buffer
-proc mean_arrival {buffer} {
-  set times {}
+# Mean clock arrival below a tree buffer, late at SS and early at FF
+proc mean_arrivals {buffer} {
+  set late 0.0
+  set early 0.0
+  set count 0
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[string match clock_* [$inst getName]]} {
-      lappend times [mean_arrival $inst]
+      lassign [mean_arrivals $inst] pin_late pin_early
     } else {
-      lappend times [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin_late [get_property $pin arrival_max_rise]
+      set pin_early [get_property $pin arrival_min_rise]
+    }
+    set late [expr {$late + $pin_late}]
+    set early [expr {$early + $pin_early}]
+    incr count
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# Distance of a branch from its targets, the worse of the two corners
+proc balance_error {buffer} {
+  global targets
+  lassign [mean_arrivals $buffer] late early
+  lassign [dict get $targets $buffer] late_target early_target
+  return [expr {max(abs($late - $late_target), abs($early - $early_target))}]
+}
+
+# Give each buffer the size that brings its branch nearest its targets with
+# its edge within the slew limit. Every size is tried, because a larger driver
+# loads the gate above it and can arrive later than a smaller one.
+proc balance {buffers} {
+  global clock_balance_sizes clock_driver_slew
+  set moved 0
+  foreach buffer $buffers {
+    set name [$buffer getName]
+    set best_master [[$buffer getMaster] getName]
+    set best [balance_error $buffer]
+    foreach master $clock_balance_sizes {
+      if {$master eq $best_master} continue
+      replace_cell $name $master
+      set error [balance_error $buffer]
+      if {$error < $best - 0.5 && [get_property [get_pins $name/Y] slew_max_rise] <= $clock_driver_slew} {
+        set best $error
+        set best_master $master
+      }
+    }
+    if {$best_master ne [[$buffer getMaster] getName]} {
+      replace_cell $name $best_master
+    }
+    if {$best_master ne [dict get $::masters $buffer]} {
+      incr moved
+      dict set ::masters $buffer $best_master
     }
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return $moved
+}
+
+# Put a delay buffer ahead of each buffer whose branch stays early
+proc delay_early {buffers round} {
+  global clock_balance_tolerance clock_delay_buffer targets
+  set delayed {}
+  foreach buffer $buffers {
+    lassign [mean_arrivals $buffer] late
+    if {[lindex [dict get $targets $buffer] 0] - $late <= $clock_balance_tolerance} continue
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set name [regsub {_buffer$} [$buffer getName] {}]_delay_$round
+    set delay [drive [list [load_of $input]] $clock_delay_buffer $name [$buffer getLocation]]
+    [$delay findITerm A] connect $net
+    lappend delayed $delay
+  }
+  return $delayed
 }
 
 set block [ord::get_db_block]
@@ -175,6 +212,11 @@ foreach source $sources {
     lappend drivers $driver
     incr driver_index
   }
+
+  # Size the gate by its drivers, so that the gates of large groups are not late
+  if {$gated} {
+    replace_cell [$source getName] [lindex $clock_gate_sizes [expr {min($driver_index, [llength $clock_gate_sizes]) - 1}]]
+  }
   lappend root_loads [load_of $input]
   incr index
 }
@@ -197,67 +239,81 @@ set_propagated_clock [all_clocks]
 free_scan_ports
 estimate_parasitics -placement
 
-# Balance the branches. Each round slows by one size the drivers, and then the
-# leaves, whose registers see the clock earlier than their target, and takes
-# back a step that overshoots or that slows the driver's edge too much. The
-# gated branches aim at the latest of them. The free flops capture the ingress,
-# refill and command inputs, whose budgets count from the mean arrival, so they
-# aim earlier by the port lead, which leaves their hold a margin.
-set latest [tcl::mathfunc::max {*}[lmap buffer $drivers {mean_arrival $buffer}]]
-foreach buffers [list $drivers $leaves] {
-  set targets {}
-  foreach buffer $buffers {
-    set lead [expr {[string match clock_free_* [$buffer getName]] ? $clock_port_lead : 0}]
-    dict set targets $buffer [expr {$latest - $lead}]
-  }
-  set frozen {}
-  for {set round 0} {$round < [llength $clock_balance_sizes]} {incr round} {
-    set stepped {}
-    foreach buffer $buffers {
-      if {$buffer in $frozen} continue
-      set size [lsearch $clock_balance_sizes [[$buffer getMaster] getName]]
-      if {[dict get $targets $buffer] - [mean_arrival $buffer] > $clock_balance_tolerance && $size >= 0 &&
-          $size < [llength $clock_balance_sizes] - 1} {
-        replace_cell [$buffer getName] [lindex $clock_balance_sizes $size+1]
-        lappend stepped [list $buffer [lindex $clock_balance_sizes $size]]
-      } else {
-        lappend frozen $buffer
-      }
-    }
-    estimate_parasitics -placement
-    set taken_back 0
-    foreach step $stepped {
-      lassign $step buffer previous
-      set edge [get_property [get_pins [$buffer getName]/Y] slew_max_rise]
-      if {[mean_arrival $buffer] > [dict get $targets $buffer] || $edge > $clock_driver_slew} {
-        replace_cell [$buffer getName] $previous
-        lappend frozen $buffer
-        incr taken_back
-      }
-    }
-    puts "cts: balance round $round, [llength $stepped] slowed, $taken_back taken back"
-    if {![llength $stepped]} break
+# Balance the branches at SS and FF together, since wire delay does not scale
+# with the corner as the buffers do. The gated branches aim at the latest
+# driver at each corner. The free flops capture the ingress, refill and command
+# inputs, whose budgets count from the mean arrival, so they aim earlier by the
+# port lead, which leaves their hold a margin.
+set late_target 0
+set early_target 0
+foreach driver $drivers {
+  lassign [mean_arrivals $driver] late early
+  set late_target [expr {max($late_target, $late)}]
+  set early_target [expr {max($early_target, $early)}]
+}
+set early_lead [expr {$clock_port_lead * $early_target / $late_target}]
+set targets {}
+foreach buffer [concat $drivers $leaves] {
+  if {[string match clock_free_* [$buffer getName]]} {
+    dict set targets $buffer [list [expr {$late_target - $clock_port_lead}] [expr {$early_target - $early_lead}]]
+  } else {
+    dict set targets $buffer [list $late_target $early_target]
   }
 }
+puts [format "cts: targets %.1f ps at SS and %.1f ps at FF" $late_target $early_target]
 
-# Delay the free branches that are still early by a buffer ahead of their stand-in
-set smallest [lindex $clock_balance_sizes end]
+# Delay the free branches that stay early by a buffer ahead of their stand-in
 set standins [lrange $sources [llength $gates] end]
+foreach standin $standins {
+  dict set targets $standin [list [expr {$late_target - $clock_port_lead}] [expr {$early_target - $early_lead}]]
+}
 for {set round 0} {$round < 3} {incr round} {
   set delayed 0
   foreach standin $standins {
-    if {$latest - $clock_port_lead - [mean_arrival $standin] <= $clock_balance_tolerance} continue
+    lassign [mean_arrivals $standin] late
+    if {[lindex [dict get $targets $standin] 0] - $late <= $clock_balance_tolerance} continue
     set input [$standin findITerm A]
     set root_net [$input getNet]
     set name [regsub {_buffer$} [$standin getName] {}]_delay_$round
-    set delay [drive [list [load_of $input]] $smallest $name [$standin getLocation]]
+    set delay [drive [list [load_of $input]] $clock_delay_buffer $name [$standin getLocation]]
     [$delay findITerm A] connect $root_net
     incr delayed
   }
   estimate_parasitics -placement
-  puts "cts: delay round $round, $delayed free branches delayed"
+  puts "cts: stand-in delay round $round, $delayed free branches delayed"
   if {!$delayed} break
 }
+
+# Size drivers and then leaves, legalizing between passes
+set masters {}
+foreach buffer [concat $drivers $leaves] {
+  dict set masters $buffer [[$buffer getMaster] getName]
+}
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+  set moved [balance $drivers]
+  incr moved [balance $leaves]
+  detailed_placement
+  estimate_parasitics -placement
+  set errors [lmap buffer $leaves {balance_error $buffer}]
+  puts [format "cts: balance pass %d, %d steps, leaf error at most %.1f ps" $pass $moved \
+    [tcl::mathfunc::max {*}$errors]]
+  if {!$moved} break
+}
+
+# Delay the drivers of small groups, which no size slows enough, and size again
+for {set round 0} {$round < 3} {incr round} {
+  set delayed [delay_early $drivers $round]
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: delay round $round, [llength $delayed] drivers delayed"
+  if {![llength $delayed]} break
+}
+balance $drivers
+balance $leaves
+detailed_placement
+estimate_parasitics -placement
+set errors [lmap buffer $leaves {balance_error $buffer}]
+puts [format "cts: final balance, leaf error at most %.1f ps" [tcl::mathfunc::max {*}$errors]]
 detailed_placement
 estimate_parasitics -placement
 report_stage 5_1_tree
@@ -267,7 +323,7 @@ write_db $out/5_1_tree.odb
 # at SS and hold at FF with the shift paths included
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin(cts) -verbose
+repair_hold $hold_margin(cts)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

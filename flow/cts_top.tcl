@@ -12,8 +12,10 @@ set_routing_layers -signal $route_min_layer($design)-$route_max_layer($design) \
   -clock $clock_min_layer-$route_max_layer($design)
 set_dont_use $dont_use
 
-# Estimate clock wires as single-width M6, not at the platform's 51 ohm/um.
-# Global routing of the double-width tree gives about the same arrivals.
+# Estimate clock wires as M6, not at the platform's 51 ohm/um. The tree keeps
+# the default width and spacing, because the global router finds no room for
+# double-spaced wires on M6 beside the grid's via stacks over the tiles, and
+# takes them round through the margins on M4.
 set_wire_rc -clock -layer M6
 
 set block [ord::get_db_block]
@@ -85,8 +87,9 @@ set tree_y [expr {[lindex [[lindex $tiles 0] getLocation] 1] + [$pin_box yMax] +
 # Build the tree over tiles first to last and return its input. A group's
 # driver stands in the gap at its middle, so both halves get equal wire down
 # to the pairs. A pair's driver stands beside its east tile, and its leaves
-# are sized later for the longer wire to the west one.
-set tree_buffer BUFx12f_ASAP7_75t_L
+# are sized later for the longer wire to the west one. The tree is SLVT, which
+# takes about a fifth off the insertion delay to the far tile.
+set tree_buffer BUFx12f_ASAP7_75t_SL
 set repeater_span 160
 proc branch {first last} {
   global tiles gaps tree_y tree_buffer
@@ -151,7 +154,7 @@ set trunk [drive [list $root_input] $tree_buffer clock_trunk [list $start_x $tre
 $clock_net setSigType CLOCK
 set leaves [lmap tile $tiles {[[[$tile findITerm clk] getNet] getFirstOutput] getInst}]
 
-# Find the stall register that drives the bus
+# Find the stall register that drives the bus, for the report
 set stall_pins [lmap tile $tiles {get_pins [pin_name [$tile findITerm stall]]}]
 set sources [get_fanin -to $stall_pins -startpoints_only -flat]
 if {[llength $sources] != 1} {
@@ -162,9 +165,11 @@ if {$stall_clock ni $strip_loads} {
   utl::error FLW 52 "[pin_name $stall_clock] is not on the clock pin's net"
 }
 
-# Put the write commands on the early tap too, since they also reach clock-gate
-# enables in every tile
-set early [list $stall_clock]
+# Put the write commands on an early tap, since they reach clock-gate enables in
+# every tile, whose clock arrives a buffer level before the tile's registers.
+# The stall register stays on the strip's own branch, because its path to the
+# far tile keeps a wide margin without the lead.
+set early {}
 foreach bit {0 1 2 3} {
   set pins [lmap tile $tiles {get_pins [pin_name [$tile findITerm "write_valid\[$bit\]"]]}]
   foreach source [get_fanin -to $pins -startpoints_only -flat] {
@@ -202,7 +207,7 @@ foreach gate $gates {
   lappend heads [drive [list $gate] $head_buffer clock_strip_gate_$index [[$gate getInst] getLocation]]
   incr index
 }
-lappend heads [drive $early $head_buffer clock_strip_stall [centre [lmap iterm $early {$iterm getInst}]]]
+lappend heads [drive $early $head_buffer clock_strip_early [centre [lmap iterm $early {$iterm getInst}]]]
 foreach head $heads {
   [$head findITerm A] connect [[$strip findITerm Y] getNet]
 }
@@ -228,7 +233,7 @@ set leaf_sizes {BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f}
 set leaf_slew 60
 foreach size $leaf_sizes {
   foreach leaf $leaves {
-    replace_cell [$leaf getName] ${size}_ASAP7_75t_L
+    replace_cell [$leaf getName] ${size}_ASAP7_75t_SL
   }
   estimate_parasitics -placement
   foreach leaf $leaves tile $tiles {
@@ -248,7 +253,7 @@ foreach leaf $leaves {
       set error [expr {abs($time - $latest)}]
     }
   }
-  replace_cell [$leaf getName] ${best}_ASAP7_75t_L
+  replace_cell [$leaf getName] ${best}_ASAP7_75t_SL
 }
 estimate_parasitics -placement
 set pin_times [lmap tile $tiles {arrival [$tile findITerm clk]}]
@@ -282,9 +287,11 @@ if {![regexp -line {^\s*\S+\s+(\S+)\s+internal clock latency} $text -> internal]
 set target [expr {[mean $pin_times] + $internal}]
 puts [format "cts: tile registers at %.1f ps, %.1f ps inside the tile" $target $internal]
 
-# Aim the strip at the tiles' registers and the stall register ahead of them
-set stall_lead 75
-set aims [concat [lrepeat [expr {[llength $heads] - 1}] $target] [expr {$target - $stall_lead}]]
+# Aim the strip at the tiles' registers and the write commands ahead of them.
+# The lead covers the write commands' setup into the far tiles' gates and stays
+# inside the port skew allowance of their registers.
+set early_lead 40
+set aims [concat [lrepeat [expr {[llength $heads] - 1}] $target] [expr {$target - $early_lead}]]
 set branches {}
 set needs {}
 foreach head $heads aim $aims {
@@ -345,26 +352,6 @@ foreach branch $branches {
   replace_cell [$head getName] $best
 }
 
-# Widen the tree on M6 and M7
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  set scale [expr {[$layer getName] in {M6 M7} ? 2.0 : 1.0}]
-  lappend widths [$layer getName] [expr {$scale * [$layer getWidth] / $dbu}]
-  lappend spacings [$layer getName] [expr {$scale * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_double -width $widths -spacing $spacings
-set tree_nets 0
-foreach net [$block getNets] {
-  if {[string match clock_t* [$net getName]] || $net eq $clock_net} {
-    assign_ndr -ndr clock_double -net [$net getName]
-    incr tree_nets
-  }
-}
-puts "cts: $tree_nets tree nets double width"
-
 # Legalize and check the balance again
 global_connect
 detailed_placement
@@ -384,10 +371,10 @@ set_propagated_clock [all_clocks]
 free_scan_ports
 estimate_parasitics -placement
 
-# Repair setup at SS, and hold at FF with the shift paths
+# Repair setup at SS, and hold at FF in both modes
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin(cts) -verbose
+repair_hold $hold_margin(cts)
 
 # Legalize, letting hold buffers that repair put over a tile move out to a channel
 detailed_placement -max_displacement {1000 100}
@@ -421,8 +408,10 @@ foreach {label registers} [list "clk strip registers" $strip_registers "hclk reg
   puts [format "%s: %d, least %.1f, mean %.1f, most %.1f" $label [llength $times] \
     [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
 }
-puts [format "%s %.1f, %.1f ahead of the strip's mean" [pin_name $stall_clock] [arrival $stall_clock] \
-  [expr {[mean_arrival $strip_registers] - [arrival $stall_clock]}]]
+puts [format "stall register %s at %.1f" [pin_name $stall_clock] [arrival $stall_clock]]
+set early_times [lmap iterm $early {arrival $iterm}]
+puts [format "write commands %s, %.1f ahead of the strip's mean" [extent $early_times] \
+  [expr {[mean_arrival $strip_registers] - [mean $early_times]}]]
 
 # Count the clock buffers and find the slowest clock edge
 set buffers 0

@@ -22,7 +22,8 @@ set_propagated_clock [all_clocks]
 free_scan_ports
 report_stage 6_eco_before
 
-# Repair hold with a margin for the error of the estimate on the new wires.
+# Repair slew and capacitance, setup, and hold in both modes with a margin for
+# the error of the estimate on the new wires.
 # The cells already placed are locked, so that only the new buffers move.
 set eco_hold_margin 5
 set block [ord::get_db_block]
@@ -39,7 +40,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_design
+repair_setup
+repair_hold $eco_hold_margin
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -7,7 +7,9 @@ puts "floorplan: $design"
 
 # Read the netlist
 read_lef $tech_lef
-read_lef [cell_lef L]
+foreach flavour $flavours {
+  read_lef [cell_lef $flavour]
+}
 read_libraries
 read_verilog $out/1_synth.v
 link_design $design

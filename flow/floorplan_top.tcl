@@ -7,7 +7,9 @@ puts "floorplan: $design"
 
 # Read the netlist and the tile abstract
 read_lef $tech_lef
-read_lef [cell_lef L]
+foreach flavour $flavours {
+  read_lef [cell_lef $flavour]
+}
 read_lef $::env(TILE_OUT)/rre_tile.lef
 read_libraries
 read_verilog $out/1_synth.v
@@ -50,10 +52,12 @@ if {[dict size $tiles] != 16} {
   utl::error FLW 10 "found [dict size $tiles] tiles, not 16"
 }
 
-# Block placement over the tiles, from the south edge to the north edge
+# Keep global placement off the tiles and the margins north and south of
+# them, which are left to the buffers of the ports above and below
 dict for {lane inst} $tiles {
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] [expr {round($die_height * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] [expr {round($die_height * $dbu)}]]
+  $blockage setSoft
 }
 
 # Keep the top's own logic out of the channels in global placement, leaving them to
@@ -106,9 +110,9 @@ place_edge_pins [concat [ports scan_en] [ports scan_in*] [ports scan_out*]] west
 # Swap flops for scan flops
 scan_replace
 
-# Insert taps, with no rows left over or under the tiles
+# Insert taps, with rows in the margins ending two rows short of the tiles
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 1.08 -halo_width_y [expr {$tile_gap + 1}]
+  -halo_width_x 1.08 -halo_width_y 0.54
 
 # Write the checkpoint
 report_design_area

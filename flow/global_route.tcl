@@ -21,10 +21,10 @@ foreach {layer adjustment} $route_adjustments($design) {
 }
 
 # Route, failing on any overflow
-proc route_globally {} {
+proc route_globally {args} {
   global reports
   utl::teeStringBegin
-  global_route -verbose -congestion_report_file $reports/6_1_congestion.rpt
+  global_route {*}$args -verbose -congestion_report_file $reports/6_1_congestion.rpt
   set text [utl::teeStringEnd]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
     utl::error FLW 30 "global route printed no total overflow"
@@ -36,11 +36,14 @@ proc route_globally {} {
 }
 route_globally
 
-# Repair on the routed estimate
+# Repair on the routed estimate. Reroute only the nets that repair and
+# legalization change, because a full second route can take a clock tree net
+# the long way around the tiles and leave it 100 ps late.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin(global_route) -verbose
+repair_setup
+repair_hold $hold_margin(global_route)
 detailed_placement
 optimize_mirroring
 
@@ -50,8 +53,8 @@ check_placement -verbose
 global_connect
 check_supply
 
-# Route again over the final placement
-route_globally
+# Route the changed nets over the final placement
+route_globally -end_incremental
 estimate_parasitics -global_routing
 report_stage 6_1_grt
 write_db $out/6_1_grt.odb

@@ -17,6 +17,14 @@ if {$design eq "rre_top"} {
   source flow/broadcast.tcl
 }
 
+# Give each port of the top a buffer beside its pin. The legalizer puts the
+# buffers of the tiles' buses in the rows over and under the tiles, and the
+# hold buffers of the port paths then join them there.
+if {$design eq "rre_top"} {
+  buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+  buffer_scan_ports
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -10,3 +10,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 005,fa16e0e,rre_top,placement,24.3,0.0,,,,142605,7697,005_top_placed.rst
 006,f00dde5,rre_tile,signoff,14.9,0.0,4.5,0,0,4945,34139,006_tile_signoff.rst
 007,33e9b48,rre_top,signoff,33.9,0.0,-77.4,0,1617,142933,11489,007_top_routed.rst
+008,7c8e28a,rre_top,global route,11.1,0.0,10.0,0,,,,008_top_closure_trials.rst
