@@ -179,11 +179,15 @@ $(TOP)/6_route.sha: flow/route.tcl $(COMMON) $(TOP)/6_1_grt.odb $(TOP_VIEWS) $(T
 $(TOP)/6_route.odb: $(TOP)/6_route.sha
 	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_route.time $(OPENROAD) -log $(TOP)/logs/6_route.log flow/route.tcl
 
-$(TOP)/6_eco.sha: flow/eco.tcl flow/extract.tcl $(COMMON) $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
+# The top's ECO repairs the shift mode's scan nets in a second session, which
+# rewrites the stage's database
+$(TOP)/6_eco.sha: flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl $(COMMON) $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/6_eco.odb: $(TOP)/6_eco.sha
 	$(TOP_ENV) STAGE=6_route $(TIMED) $(TOP)/logs/6_route_extract.time $(OPENROAD) -log $(TOP)/logs/6_route_extract.log flow/extract.tcl
 	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_eco.time $(OPENROAD) -log $(TOP)/logs/6_eco.log flow/eco.tcl
+	$(TOP_ENV) STAGE=6_eco $(TIMED) $(TOP)/logs/6_eco_extract.time $(OPENROAD) -log $(TOP)/logs/6_eco_extract.log flow/extract.tcl
+	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_eco_shift.time $(OPENROAD) -log $(TOP)/logs/6_eco_shift.log flow/eco_shift.tcl
 
 $(TOP)/final.sha: flow/finish.tcl $(COMMON) $(TOP)/6_eco.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)

@@ -1,0 +1,90 @@
+# Shift-mode repair on the routed top
+
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+puts "shift eco: $design"
+
+read_db $out/6_eco.odb
+read_libraries {SS FF}
+set_layer_parasitics
+set_routing_layers -signal $route_min_layer($design)-$route_max_layer($design) \
+  -clock $clock_min_layer-$route_max_layer($design)
+set_dont_use $dont_use
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/6_eco.spef
+}
+
+# Time the shift mode. The functional constraints hold the scan ports, so no
+# earlier repair of slew and capacitance sees their nets, which cross the die
+# from the west edge to each tile.
+set ::clock_tree_built 1
+read_constraints [string map {.func. .shift.} $::env(SDC)]
+unset_case_analysis [get_ports {scan_in* scan_out*}]
+set_propagated_clock [all_clocks]
+report_stage 6_eco_shift_before
+
+# Repair slew, capacitance and hold with every placed cell locked
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_design
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement -max_displacement {1000 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Reroute the nets of every cell that is new, resized or moved
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $old_cells [$inst getName]] && [dict get $old_cells [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "shift eco: rerouting [dict size $nets] nets"
+global_route -end_incremental
+detailed_route -output_drc $reports/6_eco_shift_drc.rpt -verbose 1
+
+# Fill again and check the supplies
+filler_placement $fill_cells
+global_connect
+check_supply
+set report [open $reports/6_eco_shift_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "shift eco: $violations violations left by the router"
+
+# Report in the functional mode and write the stage again
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+free_scan_ports
+estimate_parasitics -global_routing
+report_stage 6_eco_shift
+if {$violations} {
+  utl::error FLW 34 "the shift-mode ECO route left $violations violations"
+}
+write_db $out/6_eco.odb
+write_sdc $out/6_eco.sdc
+puts "shift eco: wrote $out/6_eco.odb"
