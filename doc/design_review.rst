@@ -327,3 +327,14 @@ The margins, the tile views and the split of the IR limit showed no fault.
        record first.
      - the sign-off command's ir check of the top on the next whole run,
        against 2.5% on ``VDD`` and ``VSS``
+
+Run 009 measured what these rows name.
+Flat timing gave the stall +318.5 ps into tile 15 at SS and the write
+commands +250.0 ps (R20, R21).
+The latest register of the array was clocked at 563.7 ps at SS, and the
+array spread over 65.3, 48.7 and 44.5 ps at SS, TT and FF, with the tile's
+own skew at 41.0 ps (R22, R23).
+The sign-off command read 3.85% of static drop on ``VDD`` and 3.53% on
+``VSS`` (R24), with the worst cells in the rows of the margins over and
+under the tiles rather than at the tiles, whose nodes read 2.13%; that miss
+stays open.

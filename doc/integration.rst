@@ -12,15 +12,15 @@ supply it, connect its neighbours and test it.
 The behaviour at the ports and registers is specified in *Taffrail-RRE
 interface*, and the floorplan and clocking in *Taffrail-RRE specification*.
 
-The figures in this guide come from the present build: run 006 for the tile
-and run 007 for the top.
+The figures in this guide come from the present build, run 009 of both
+levels.
 Each one names its run, and the release run replaces them.
 
 Outline and pins
 ----------------
 
 =====================================  ==========================
-Figure                                 Value (run 007)
+Figure                                 Value (run 009)
 =====================================  ==========================
 die                                    1,009.152 x 181.44 um
 tile, placed 16 times in R0            50.976 x 172.8 um
@@ -51,7 +51,8 @@ Each data pin sits straight over or under the tile pin that it connects to,
 so lane k of ``ingL_data`` and ``egr_data`` and bits 36k+35:36k of the refill
 bus are over or under tile k.
 The control pins of the links are over and under the strip.
-The table below is generated from the database of run 007.
+The table below is generated from the database of run 009 by ``make
+pin-table``.
 
 .. include:: pins_rre_top.rst
 
@@ -73,22 +74,23 @@ that mean.
 =====  ==================  ==================  ==================
 Clock  SS, 0.63 V, 100 C   TT, 0.7 V, 25 C     FF, 0.77 V, 0 C
 =====  ==================  ==================  ==================
-clk    577.1 ps            447.3 ps            373.5 ps
-hclk   70.6 ps             52.9 ps             42.7 ps
+clk    554.2 ps            446.3 ps            388.7 ps
+hclk   69.4 ps             52.0 ps             42.0 ps
 =====  ==================  ==================  ==================
 
-These are the sign-off command's ``clock_arrival`` figures of run 007
+These are the sign-off command's ``clock_arrival`` figures of run 009
 (``clock_arrival_clk_func_SS_ns`` and the rest in
 ``build/signoff/rre_top/report.json``), the same in both modes.
 Each is the mean over the registers of the strip, midway between the early
 and the late arrival with the 5% derates.
 The header of each hand-off constraint file repeats the figure of its corner.
 
-The spread of the registers around the mean and the insertion to the latest
-register still miss their limits (see Open misses).
-Note that the clock tree path of ``clk`` in the top's Liberty model (432.7 ps
-rising at SS, from the views of run 007) lies near the arrival at the tiles'
-clock pins, about 145 ps short of the mean.
+The registers of the array spread over 65.3, 48.7 and 44.5 ps at SS, TT and
+FF, and the latest is clocked 563.7 ps after the ``clk`` pin at SS (run 009,
+extracted parasitics, no derates).
+Note that the clock tree path of ``clk`` in the top's Liberty model lies near
+the arrival at the tiles' clock pins (about 425 ps at SS), well short of the
+mean.
 Do not balance against it.
 
 Port timing
@@ -180,21 +182,23 @@ Supply and bumps
 
 The block has one supply, ``VDD`` and ``VSS``, at the kit's 0.7 V.
 Its tiles have M1 and M2 rails and M5 straps, which the top joins by via
-stacks to its mesh of 1.6 um straps on M8 and M9.
-Each rail has a strap every 10.8 um on M8 and every 25 um on M9.
+stacks to its mesh of 2.0 um straps on M8 and M9.
+Each rail has a strap every 12 um on M8, with one pair astride the tiles'
+mid-height, and every 6.25 um on M9.
 
 The static IR drop was signed against one source point for each rail every
 50 um on the M9 straps.
-The points lie on every second M9 strap of the rail, at three heights 50 um
-apart (40.72, 90.72 and 140.72 um from the south edge), 60 points a rail.
+The points stand in columns 50 um apart, centred on the die, on the M9 strap
+of the rail beside each column, at three heights 50 um apart (40.72, 90.72
+and 140.72 um from the south edge), 60 points a rail.
 ``flow/pdn_top.tcl`` writes these points with the grid, and
 ``signoff/rre_top.sources.toml`` holds them for the sign-off command.
 The bumps of the chip must feed the mesh at these points or more densely.
 The limit is 3% of static drop on each rail.
-The tile drops 0.38% (run 006) and the top 5.19% (36.3 mV) on ``VDD``
-(run 007), which misses it (see Open misses).
-On the workload the block takes 207.2 mW at TT, 201.7 mW of it in the tiles
-(run 007).
+The tile drops 0.37% and the top 3.85% on ``VDD`` and 3.53% on ``VSS``
+(run 009), which misses the top's 2.5% (see Open misses).
+On the workload the block takes 217.4 mW at TT, 210.4 mW of it in the tiles
+(run 009).
 
 Scan and test
 -------------
@@ -218,8 +222,8 @@ Chain      Clock   Registers                        Flops   Polarity
 
 The kit's scan flop has only an inverted output, so a chain with an odd
 number of flops shifts out the complement of what was shifted in.
-The lengths are those of the tile of run 006 and the top of run 007, and the
-project's scan shift check passed on both.
+The lengths are those of run 009, and the project's scan shift check passed
+on both levels.
 A full load takes 2,977 shift cycles.
 
 Hand-off views
@@ -304,49 +308,18 @@ project's constraints, and fails on a warning or on a difference of more than
 Open misses
 -----------
 
-The tile is signed off (run 006).
+The tile is signed off (run 009).
 The top is not, and the misses below stand in ``signoff/pending`` until they
 are mended.
 The release run refreshes this list.
 
-In the shift mode, hold misses by 77.4 ps at SS and 54.2 ps at FF from
-``scan_in[32]`` straight into the first flop of the strip's compute chain,
-because the top puts no delay buffers at its scan inputs.
-Until that is mended, ``scan_in[32]`` must change no earlier than 77.4 ps
+The static IR drop of the top is 3.85% (26.9 mV) on ``VDD`` and 3.53%
+(24.7 mV) on ``VSS`` against its 2.5%.
+The worst cells are the port and hold buffers at the east end of the rows in
+the margins over and under the tiles, which the mesh reaches only along their
+rails; the tiles' own supply nodes drop 2.13% and the strip at most 0.9%.
+
+Flat timing of both levels misses hold by 0.6 ps at FF from ``refill_in[80]``
+into tile 2, where the top's own sign-off reads +5.7 ps.
+Until that is mended, your ``refill_in`` inputs must not change before 1 ps
 after the mean clock arrival.
-
-Flat timing of both levels misses hold by 10.8 ps at SS and 13.3 ps at FF
-from the refill and ingress ports into the tiles' first registers, where the
-top's own sign-off reads +0.7 ps.
-Until that is mended, your ``refill_in`` and ingress inputs must not change
-before 13.3 ps after the mean clock arrival.
-
-Five port registers, the four write commands among them, are clocked up to
-64.4 ps before the mean at SS, against 58.8 ps allowed.
-The clock insertion to the latest register is 638.7 ps at SS against the
-specification's 595 ps, and the registers of the array spread over 129.2 ps
-at SS and 107.9 ps at TT against 100 ps.
-Inside a tile the spread is 80.3 ps against its 60 ps share.
-
-1,840 ports of the ingress, egress and refill buses meet a tile pin with no
-buffer between them, because there are no cell rows in the margins over and
-under the tiles.
-Your drivers on those inputs therefore see the tile's pins, and the tile's
-own cells drive those outputs.
-One net driven by a placement repeater has a slew of 344.6 ps against
-320 ps at SS.
-
-The static IR drop on ``VDD`` is 5.19% (36.3 mV) against the top's 2%, the
-same over every tile and the strip.
-The M9 straps are fed at one point a rail every 50 um and carry about 5 mA
-each from their point, so the mesh needs wider straps or more feed points.
-
-The GDS of the top has 1,323 markers of the 640 nm maximum width of M6 and
-294 markers of the V7 enclosure by M7, all in the grid's via stacks from M5
-to M8.
-
-The rest does not change the views: three of 50 mutants survive at the top
-(the bars are met), the four-state run of the RTL does not compile in
-Icarus within its 30 minutes while the run on the netlists passes, ``make
-ci`` takes 32 minutes against 20, and the top's figures are not yet recorded
-in the project's table of sign-off figures.

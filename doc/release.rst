@@ -8,9 +8,8 @@ How you place, clock, supply and test the block is in *Taffrail-RRE
 integration notes*.
 
 Every figure below names the run it comes from.
-Runs 006 (the tile) and 007 (the top) are the present build, and the release
-run replaces each of their figures with its own.
-CI marks a figure of ``make ci`` at commit f00dde5.
+Run 009 is the present build of both levels, and the release run replaces
+each of its figures with its own.
 
 Release 1.0
 -----------
@@ -18,8 +17,8 @@ Release 1.0
 =========================  =======================  =======================
 Item                       Tile                     Top
 =========================  =======================  =======================
-commit                     f00dde5 (run 006)        33e9b48 (run 007)
-sign-off verdict           SIGNOFF PASS (run 006)   SIGNOFF FAIL (run 007)
+commit                     fd2778d (run 009)        10c580c (run 009)
+sign-off verdict           SIGNOFF PASS (run 009)   SIGNOFF OPEN (run 009)
 =========================  =======================  =======================
 
 The tile is signed off.
@@ -38,14 +37,18 @@ Every figure that misses its limit is under Pending.
 ============================================  =================  =========================  ====
 Figure                                        Limit              Value                      Run
 ============================================  =================  =========================  ====
-tile setup slack, func and shift              0                  +14.9 ps                   006
-tile hold slack, SS / TT / FF                 0                  +4.5 / +4.9 / +5.1 ps      006
-top setup slack, func                         0                  +33.9 ps                   007
-top hold slack, func, FF                      0                  +0.7 ps                    007
-mean clock arrival of ``clk``, SS / TT / FF                      577.1 / 447.3 / 373.5 ps   007
-static IR drop, tile                          1%                 0.38%                      006
-die area                                      189,972 um2        183,101 um2                007
-power on the workload, TT                                        207.2 mW                   007
+tile setup slack, func and shift              0                  +19.9 ps                   009
+tile hold slack, FF                           0                  +4.3 ps                    009
+tile clock skew                               60 ps              41.0 ps                    009
+top setup slack, func and shift               0                  +57.4 ps                   009
+top hold slack, every mode, FF                0                  +5.7 ps (FF, func and shift)                    009
+mean clock arrival of ``clk``, SS / TT / FF                      554.2 / 446.3 / 388.7 ps   009
+clock insertion, SS                           595 ps             563.7 ps                   009
+array clock skew, SS / TT / FF                100 ps             65.3 / 48.7 / 44.5 ps      009
+static IR drop, tile                          0.5%               0.37%                      009
+static IR drop, top, VDD / VSS                2.5%               3.85% on VDD, 3.53% on VSS                      009
+die area                                      189,972 um2        183,101 um2                009
+power on the workload, TT                                        217.4 mW (210.4 mW the tiles)                   009
 ============================================  =================  =========================  ====
 
 Pending
@@ -59,66 +62,22 @@ Pending
      - Figure
      - Cause
      - Run
-   * - shift hold at ``scan_in[32]``
-     - -77.4 ps at SS, -54.2 ps at FF
-     - no delay buffers at the top's scan inputs, and the flow's hold repair never sees the shift path
-     - 007
-   * - port register skew
-     - 64.4 ps before the mean against 58.8 ps
-     - the write commands hang on the stall's early tap, which leads by 75 ps
-     - 007
-   * - unbuffered ports
-     - 1,840 ports
-     - no cell rows in the margins over and under the tiles
-     - 007
-   * - slew
-     - 344.6 ps against 320 ps
-     - a placement repeater on a long net, and the routed repair fixes hold only
-     - 007
-   * - clock insertion
-     - 638.7 ps against 595 ps
-     - LVT clock buffers where the plan assumed SLVT
-     - 007
-   * - array clock skew
-     - 129.2 ps at SS and 107.9 ps at TT, against 100 ps
-     - the write-command registers on the early tap against the latest registers of tile 6
-     - 007
-   * - tile clock skew
-     - 80.3 ps against 60 ps
-     - no cause recorded yet
-     - 006
+   * - static IR drop of the top
+     - 3.85% on VDD, 3.53% on VSS against 2.5%
+     - the rows in the margins over and under the tiles have no stack of their own to the mesh and draw their current along their rails; the tiles' nodes read 2.13%
+     - 009
    * - flat hold into the tiles
-     - -10.8 ps at SS, -13.3 ps at FF
-     - port paths into the tiles' first registers, which the top's sign-off, timing the tiles by their views, reads at +0.7 ps
-     - 007
-   * - static IR drop on ``VDD``
-     - 5.19% (36.3 mV) against 2%
-     - 1.6 um M9 straps fed at one point a rail every 50 um, about 5 mA a strap
-     - 007
-   * - M6 maximum width
-     - 1,323 markers
-     - M6 pads of the grid's stacks from M5 to M8 take the 1.6 um width of the M8 straps
-     - 007
-   * - V7 enclosure by M7
-     - 294 markers
-     - the same via stacks
-     - 007
-   * - mutants at the top
-     - 3 of 50 survive
-     - each reasoned to be equivalent, not proved
-     - CI
-   * - four-state run of the RTL
+     - -0.6 ps at FF
+     - the tiles' views take their check arcs at a data slew of 0 ps, 3.4 ps optimistic on the refill pins
+     - 009
+   * - one mutant at the top
+     - 1 of 50 neither killed nor proved
+     - the round stage's enable with ``normal_valid`` stuck at 1; the proof stayed undecided, and the mutant differs only where the interface leaves ``egr_data`` undefined
+     - 009
+   * - four-state run of the whole RTL
      - does not compile in 30 minutes
-     - per-bit generate blocks of the prefix adders in Icarus
-     - 007
-   * - ``make ci``
-     - 32 minutes against 20
-     - mutants and the bench and coverage builds
-     - CI
-   * - recorded figures of the top
-     - none
-     - recorded once the misses are mended
-     - 007
+     - per-bit generate blocks of the prefix adders in Icarus; the tile RTL, the top RTL on the tile netlist and both netlists pass
+     - 009
 
 Hand-off views
 --------------
@@ -159,8 +118,8 @@ Variable           Default              Use
 ``HANDOFF_TILE``   ``build/rre_tile``   where the tile's final views are read
 =================  ===================  ===============================================
 
-On the views of runs 006 and 007, with ``HANDOFF_DEPS`` empty and 2 threads,
-the target took 3 minutes and every constraint file matched the project's
+On the views of run 009, with ``HANDOFF_DEPS`` empty, the target wrote its 24
+views with the manifest, and every constraint file matched the project's
 constraints within 1 ps.
 
 The top's Liberty model leaves out the 5% derates in its setup and hold

@@ -577,12 +577,14 @@ Clock structure
 
 ``clk`` enters at the west edge at mid-height.
 A balanced tree of top buffers in the channels, on M6 and M7, reaches the
-clock pin of each tile at mid-height on
-its west edge.
-About 970 um of wire to the far tile costs near 370 ps at SS with SLVT
-buffers.
-The tree inside a tile must therefore stay within 200 ps, with its clock gates
-one buffer level below the pin, which puts the gates near 420 ps.
+clock pin of each tile at mid-height on its west edge.
+About 970 um of wire to the far tile was first estimated at 370 ps at SS with
+SLVT buffers.
+The built tree of SLVT BUFx12f reaches the tile pins at about 425 ps in the
+placement estimate, so the tree inside a tile must stay near 170 ps on
+average, with its clock gates one buffer level below the pin.
+In run 009 the latest register of the array was clocked at 563.7 ps at SS
+with extracted parasitics, and the tile's mean arrival was 180.5 ps.
 
 The branch to the strip leaves the shared trunk as late as the floorplan
 allows.
@@ -602,8 +604,8 @@ most at SS.
 The stall register that drives the bus hangs on the strip's own branch with
 the other strip registers, between 505 and 595 ps.
 Its path to the gates of the far tile closes without a lead of its own, by
-about 45 ps on paper at the latest launch (see Budgets), and flat timing of
-both levels must confirm it.
+about 45 ps on paper at the latest launch (see Budgets).
+Flat timing of both levels in run 009 gave it +318.5 ps into tile 15 at SS.
 The four write-command registers of the links also reach clock-gate enables
 in every tile (the second capture registers), whose gates are clocked about
 120 ps before the mean of the tile's registers.
@@ -729,9 +731,9 @@ the last gate enable included (see *Timing budgets*), which makes 730 ps.
 The 5% data derate on about 830 ps of data path takes about 40 ps, which
 leaves about 45 ps of slack.
 A stall register clocked at the strip's mean keeps about 100 ps.
-Flat timing of both levels has not yet been run with the register on this
-branch.
-Run 007, with the register on an early tap 74 ps ahead, gave +268.9 ps.
+The wire and repeaters come in well under the estimate: flat timing of run
+009, with the register on this branch, gave +318.5 ps into tile 15, and run
+007, with the register on an early tap 74 ps ahead, gave +268.9 ps.
 Hold from the stall register to tile 0 is checked at FF.
 
 Command paths

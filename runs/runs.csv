@@ -11,3 +11,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 006,f00dde5,rre_tile,signoff,14.9,0.0,4.5,0,0,4945,34139,006_tile_signoff.rst
 007,33e9b48,rre_top,signoff,33.9,0.0,-77.4,0,1617,142933,11489,007_top_routed.rst
 008,7c8e28a,rre_top,global route,11.1,0.0,10.0,0,,,,008_top_closure_trials.rst
+009,fd2778d,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,009_closure_run.rst
+009,10c580c,rre_top,signoff,57.4,0.0,5.7,0,0,142620,15875,009_closure_run.rst

@@ -1,0 +1,35 @@
+run,commit,level,stage,threads,wall_s,peak_gb
+009,fd2778d,rre_tile,1_synth,8,34,0.40
+009,fd2778d,rre_tile,2_floorplan,8,5,0.36
+009,fd2778d,rre_tile,3_pdn,8,19,0.56
+009,fd2778d,rre_tile,4_1_gpl,8,51,0.59
+009,fd2778d,rre_tile,4_place,8,36,0.89
+009,fd2778d,rre_tile,5_cts,8,455,1.00
+009,fd2778d,rre_tile,6_1_grt,8,190,1.76
+009,fd2778d,rre_tile,6_route,8,420,6.14
+009,fd2778d,rre_tile,6_route_extract,8,8,0.24
+009,fd2778d,rre_tile,6_eco,8,348,6.63
+009,fd2778d,rre_tile,final,8,78,1.86
+009,fd2778d,rre_tile,gds,8,4,0.51
+009,fd2778d,rre_tile,abstract_lef,8,3,0.30
+009,fd2778d,rre_tile,abstract_ss,8,37,0.70
+009,fd2778d,rre_tile,abstract_tt,8,31,0.70
+009,fd2778d,rre_tile,abstract_ff,8,30,0.70
+009,fd2778d,rre_top,1_synth,8,21,3.48
+009,fd2778d,rre_top,2_floorplan,8,6,0.33
+009,fd2778d,rre_top,3_pdn,8,101,1.91
+009,fd2778d,rre_top,4_1_gpl,8,60,0.56
+009,fd2778d,rre_top,4_place,8,142,2.38
+009,fd2778d,rre_top,5_cts,8,279,1.07
+009,fd2778d,rre_top,6_1_grt,8,844,3.87
+009,fd2778d,rre_top,6_route,8,890,7.75
+009,fd2778d,rre_top,6_route_extract,8,7,0.33
+009,fd2778d,rre_top,6_eco,8,541,8.91
+009,fd2778d,rre_top,final,8,140,2.81
+009,fd2778d,rre_top,gds,8,9,0.71
+009,10c580c,rre_top,6_route_extract,8,6,0.32
+009,10c580c,rre_top,6_eco,8,639,9.07
+009,10c580c,rre_top,6_eco_extract,8,6,0.32
+009,10c580c,rre_top,6_eco_shift,8,946,8.99
+009,10c580c,rre_top,final,8,138,2.81
+009,10c580c,rre_top,gds,8,9,0.71
