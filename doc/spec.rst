@@ -690,7 +690,15 @@ this path drops about 10 mV, which is why the M8 pair sits astride the
 mid-height and the mesh is sized to about 4 mV.
 An analysis of this grid, rebuilt on the routed top of run 007 with the
 resistances of the sign-off, gave 2.07% on ``VDD`` and 2.12% on ``VSS``, the
-worst at tile terminals.
+worst at tile terminals (an estimate outside the sign-off, not recorded as a
+run).
+The sign-off of run 009 on this grid read 2.13% at the tile terminals, but
+3.85% on ``VDD`` and 3.53% on ``VSS`` at the east end of the cell rows in the
+margins over and under the tiles.
+Those rows reach the mesh only along their rails, because no M8 strap lies
+wholly over a margin and no stack joins the margins' M5 straps to the mesh.
+The grid must give the margins straps and stacks of their own, which is
+still open.
 
 Budgets
 -------

@@ -142,9 +142,9 @@ model's tests, the tile through global placement with its floorplan check
 and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
-It took 19.8 minutes on 8 cores from a clean copy when it was written, and
-24.4 minutes with `CI_CORES=6` from a clean clone of commit fd2778d while a
-top build ran beside it.
+It took 15.2 minutes with the default 14 cores from a clean clone of commit
+c438655 with an empty HOME (`.ci/run`), and 24.4 minutes with `CI_CORES=6`
+from a clean clone of commit fd2778d while a top build ran beside it.
 
 ## Building
 
