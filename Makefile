@@ -32,7 +32,8 @@ TOP_ENV := DESIGN=rre_top OUT=$(TOP) TILE_OUT=$(TILE) THREADS=$(THREADS) SDC=$(T
 .PHONY: FORCE ci clean check-floorplan \
   tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-eco \
   tile-final tile-gds tile-abstract \
-  top-synth top-floorplan top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-final top-gds signoff
+  top-synth top-floorplan top-pdn top-gpl top-place top-cts top-grt top-route top-eco top-final top-gds signoff \
+  signoff-part-rre_tile signoff-part-rre_top signoff-part-own-checks
 
 # The checkout is laid anew each session while build/ stays, so a stage follows
 # the content of its inputs, not their dates: each stage depends on a stamp of
@@ -252,15 +253,39 @@ ci:
 signoff/rre_top.sources.toml: $(TOP)/power_sources.toml
 	cp $< $@
 
-# Every level to GDS, then the sign-off command on each and the project's own checks
-signoff: tile-gds tile-abstract top-gds signoff/rre_top.sources.toml
-	@git diff --exit-code signoff/rre_top.sources.toml || { echo "signoff: the committed source points differ from the grid's"; exit 1; }
-	@failed=""; \
-	signoff run signoff/rre_tile.toml || failed="$$failed rre_tile"; \
-	signoff run signoff/rre_top.toml || failed="$$failed rre_top"; \
-	$(MAKE) --no-print-directory check-own || failed="$$failed own-checks"; \
+# Every level to GDS, the sign-off command on each and the project's own checks.
+# The three parts run side by side, each as soon as its views are built: the
+# tile's sign-off beside the top's build, the top's beside the own checks. Each
+# part leaves its log and exit status in build/signoff-logs.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_TILE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_PARTS := rre_tile rre_top own-checks
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 -k $(addprefix signoff-part-,$(SIGNOFF_PARTS)); \
+	failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$part exit status $$status, log $(SIGNOFF_LOGS)/$$part.log"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	echo "signoff: done in $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level signed off or open with its pending rows"
+
+# One part: its log, and its status, 0 for a pass
+define signoff_part
+	@{ $(1); echo $$? > $(SIGNOFF_LOGS)/$(2).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log | sed -u 's/^/$(2): /'
+endef
+signoff-part-rre_tile: tile-gds tile-abstract
+	$(call signoff_part,signoff run signoff/rre_tile.toml -j $(SIGNOFF_TILE_CORES),rre_tile)
+signoff-part-rre_top: top-gds signoff/rre_top.sources.toml
+	$(call signoff_part,git diff --exit-code signoff/rre_top.sources.toml \
+	  && signoff run signoff/rre_top.toml -j $(SIGNOFF_TOP_CORES),rre_top)
+signoff-part-own-checks: tile-gds tile-abstract top-gds
+	$(call signoff_part,$(MAKE) --no-print-directory check-own,own-checks)
 
 clean:
 	rm -rf $(TILE) $(TOP)

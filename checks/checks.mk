@@ -33,12 +33,26 @@ XPROP_MINUTES ?= 30
 
 .PHONY: check-own check-scan check-xprop check-mutants-equiv check-flat check-skew check-utilization check-slvt
 
-# Run every check, and fail if any failed
-check-own:
-	@failed=""; \
-	for check in scan xprop flat skew utilization slvt; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
+# Run every check side by side, a log each in $(CHECKS_OUT)/logs, and fail if
+# any failed. An estimate of parasitics is made once, ahead of them.
+CHECKS_LOGS := $(CHECKS_OUT)/logs
+OWN_CHECKS := scan xprop flat skew utilization slvt
+check-own: $(CHECK_NETLISTS)
+	@$(ESTIMATE_STEP) || { echo "check-own: FAIL no parasitics estimate"; exit 1; }
+	@rm -rf $(CHECKS_LOGS) && mkdir -p $(CHECKS_LOGS); \
+	start=$$(date +%s); \
+	for check in $(OWN_CHECKS); do \
+	  { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check ESTIMATE_STEP=true; \
+	    echo $$? > $(CHECKS_LOGS)/$$check.status; } > $(CHECKS_LOGS)/$$check.log 2>&1 & \
 	done; \
+	wait; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "check-own: ---- check-$$check ($(CHECKS_LOGS)/$$check.log)"; \
+	  cat $(CHECKS_LOGS)/$$check.log; \
+	  [ "$$(cat $(CHECKS_LOGS)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
+	done; \
+	echo "check-own: done in $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "check-own: FAIL$$failed"; exit 1; fi; \
 	echo "check-own: PASS"
 

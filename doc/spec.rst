@@ -655,8 +655,10 @@ top and 0.5% for each tile.
 =====  ======  ========  ========  =============================================
 Layer  Width   Spacing   Pitch     Placement
 =====  ======  ========  ========  =============================================
-M8     2.0 um  1.0 um    12 um     ``VSS`` and ``VDD`` pairs, one of them
+M8     2.0 um  1.0 um    11.88 um  ``VSS`` and ``VDD`` pairs, one of them
                                    astride the tiles' mid-height
+M8     0.5 um  1.04 um   (margin)  one ``VDD`` and one ``VSS`` strap in each
+                                   margin over and under the tiles
 M9     2.0 um  1.125 um  6.25 um   one ``VDD`` and ``VSS`` pair astride each
                                    source column
 =====  ======  ========  ========  =============================================
@@ -692,13 +694,32 @@ An analysis of this grid, rebuilt on the routed top of run 007 with the
 resistances of the sign-off, gave 2.07% on ``VDD`` and 2.12% on ``VSS``, the
 worst at tile terminals (an estimate outside the sign-off, not recorded as a
 run).
-The sign-off of run 009 on this grid read 2.13% at the tile terminals, but
-3.85% on ``VDD`` and 3.53% on ``VSS`` at the east end of the cell rows in the
-margins over and under the tiles.
-Those rows reach the mesh only along their rails, because no M8 strap lies
-wholly over a margin and no stack joins the margins' M5 straps to the mesh.
-The grid must give the margins straps and stacks of their own, which is
-still open.
+The sign-off of run 009 on the mesh alone read 2.13% at the tile terminals,
+but 3.85% on ``VDD`` and 3.53% on ``VSS`` at the east end of the cell rows in
+the margins over and under the tiles.
+Those rows reached the mesh only along their rails, 18 nm wide, from the M5
+straps of the channels, and the margin over tile 15 has a channel on its west
+side only, so its rails carried the rows' current 51 um.
+The outermost M8 straps of a 12 um mesh ended 4 nm short of the margins' M5
+stubs of one rail (``VDD`` in the north margin, ``VSS`` in the south), so no
+stack joined them, and the grid generator's repair of channels put a strap of
+only the other rail into each margin.
+
+Each margin therefore carries one M8 strap of each rail, 0.5 um wide, with
+stacks down to the margin's M5 stubs every 5.4 um.
+The rail whose stubs reach nearer the tile has its strap centred 0.72 um from
+the tile's edge, and the other rail's strap lies 1.04 um further out, more
+than the deck's 0.5 um for straps of that width.
+The grid generator drops a strap of 0.96 um this near a tile, and keeps straps
+of 0.5 um.
+The mesh pitch of 11.88 um keeps the outermost 2 um straps 1 um clear of the
+margin straps, as the deck asks of long M8 of that width, and the pair at
+mid-height stays where it was; ``flow/pdn_top.tcl`` stops if that clearance is
+short.
+An analysis of this grid rebuilt on the routed top of run 009, with the
+resistances and source points of the sign-off (an estimate outside the
+sign-off, in the record of run 010), gave 2.17% on ``VDD`` and 2.16% on
+``VSS`` at the tile terminals and at most 1.0% at any cell of the top.
 
 Budgets
 -------

@@ -22,14 +22,36 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 
 # Place one M8 pair astride the tiles' mid-height. The drop analysis draws a
 # tile's whole current at the middle of its M5 straps, so the stacks of both
 # rails must start there, 0.5 um away, at the deck's 1 um spacing of long M8.
 set m8_width 2.0
 set m8_spacing 1.0
-set m8_pitch 12.0
+set m8_pitch 11.88
 set m8_offset [expr {fmod($middle - ($m8_width + $m8_spacing) / 2.0 - $core_y, $m8_pitch)}]
+
+# Give each margin over and under the tiles one M8 strap of each rail, 0.5 um
+# wide, over the margin's M5 stubs, so that stacks feed the margin rows every
+# 5.4 um. The rail whose stubs reach nearest the tile lies 0.72 um from the tile
+# (its centre), the other 1.04 um beyond it. pdngen drops a strap of 0.96 um
+# this near a tile, and 0.5 um at the deck's 0.5 um spacing keeps both. The mesh
+# pitch keeps the outermost 2 um straps 1 um clear of them.
+set tile_bottom [expr {[$die yMin] / double($dbu) + $tile_gap}]
+set tile_top [expr {[$die yMax] / double($dbu) - $tile_gap}]
+set margin_width 0.5
+set margin_near 0.72
+set margin_step [expr {$margin_width + 1.04}]
+set margin_straps [list \
+  VSS [expr {$tile_bottom - $margin_near}] VDD [expr {$tile_bottom - $margin_near - $margin_step}] \
+  VDD [expr {$tile_top + $margin_near}] VSS [expr {$tile_top + $margin_near + $margin_step}]]
+set mesh_edge [expr {$middle + $m8_spacing / 2.0 + $m8_width}]
+set mesh_edge [expr {$mesh_edge + floor(($core_y + $core_height - $mesh_edge) / $m8_pitch) * $m8_pitch}]
+set clearance [expr {$tile_top + $margin_near - $margin_width / 2.0 - $mesh_edge}]
+if {$clearance < 1.0 - 1e-6} {
+  utl::error FLW 61 "the outermost M8 mesh strap lies [format %.3f $clearance] um from the margin strap, under 1 um"
+}
 
 # Centre the source columns, 50 um apart, and the M9 pairs on them
 set source_pitch 50.0
@@ -51,6 +73,10 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
   -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset $m9_offset
+foreach {net y} $margin_straps {
+  add_pdn_stripe -grid top -layer M8 -width $margin_width -pitch $core_height \
+    -offset [expr {$y - $core_y}] -number_of_straps 1 -nets $net
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
