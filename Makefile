@@ -153,6 +153,7 @@ $(TOP)/3_pdn.sha: flow/pdn_top.tcl $(COMMON) $(TOP)/2_floorplan.odb $(TILE)/rre_
 	$(stamp)
 $(TOP)/3_pdn.odb $(TOP)/power_sources.toml &: $(TOP)/3_pdn.sha
 	$(TOP_ENV) $(TIMED) $(TOP)/logs/3_pdn.time $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn_top.tcl
+	@! grep "PDN-0110" $(TOP)/logs/3_pdn.log || { echo "top-pdn: a stack is missing where straps of one rail cross"; exit 1; }
 
 $(TOP)/4_1_gpl.sha: flow/global_place.tcl flow/scan.tcl $(COMMON) $(TOP)/3_pdn.odb \
   $(TILE)/rre_tile_ss.lib $(TOP_CONSTRAINTS) FORCE
@@ -261,6 +262,8 @@ SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_PARTS := rre_tile rre_top own-checks
+# A release run records its figures: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
@@ -280,10 +283,10 @@ define signoff_part
 	@{ $(1); echo $$? > $(SIGNOFF_LOGS)/$(2).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log | sed -u 's/^/$(2): /'
 endef
 signoff-part-rre_tile: tile-gds tile-abstract
-	$(call signoff_part,signoff run signoff/rre_tile.toml -j $(SIGNOFF_TILE_CORES),rre_tile)
+	$(call signoff_part,signoff run signoff/rre_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_FLAGS),rre_tile)
 signoff-part-rre_top: top-gds signoff/rre_top.sources.toml
 	$(call signoff_part,git diff --exit-code signoff/rre_top.sources.toml \
-	  && signoff run signoff/rre_top.toml -j $(SIGNOFF_TOP_CORES),rre_top)
+	  && signoff run signoff/rre_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS),rre_top)
 signoff-part-own-checks: tile-gds tile-abstract top-gds
 	$(call signoff_part,$(MAKE) --no-print-directory check-own,own-checks)
 

@@ -338,3 +338,66 @@ The sign-off command read 3.85% of static drop on ``VDD`` and 3.53% on
 ``VSS`` (R24), with the worst cells in the rows of the margins over and
 under the tiles rather than at the tiles, whose nodes read 2.13%; that miss
 stays open.
+
+Fourth review
+-------------
+
+A fourth review read the changed *Power grid* section of the specification
+(the margin straps and the mesh pitch of 11.88 um) and the grid script
+against the kit's layer rules, recomputed the strap positions for this die,
+and read the grids that the script built on the routed top of run 009, their
+static analyses and a sampled run of the kit's deck on windows of the
+streamed layout.
+The strap positions, spacings and stacks matched the script, and the pair at
+mid-height had not moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The section quoted its estimate as standing in a run record that did
+       not exist yet, the case R24 raised.
+     - serious
+     - The estimate is given as an estimate, beside the old grid's, and goes
+       into the record of the next whole run with that run's sign-off.
+     - the record of the next whole run
+   * - R26
+     - The grid generator dropped a margin strap without a message in three
+       of six trial grids (the 0.72 and 0.96 um straps 0.34 to 0.44 um from a
+       tile), and its repair of channels filled the gap with cut pieces, so
+       the analysis still looked healthy and no check would have seen it.
+     - serious
+     - The grid script checks each margin strap after generation (whole,
+       1 um clear of other M8, a stack on each M5 strap of its rail) and
+       stops otherwise; make stops on any missing stack where straps of one
+       rail cross (PDN-0110).
+     - ``make top-pdn``; the check stopped on a trial grid with 0.72 um
+       straps
+   * - R27
+     - The text said the mesh ended 4 nm short of the stubs, where it
+       overlapped them by 4 nm, and gave the margin straps the layer table's
+       0.5 um spacing, where the deck asks 1 um beside any M8 of 1 um or
+       wider, so the 1.04 um gap has 40 nm to spare.
+     - minor
+     - The text and the script's comment are corrected.
+     - the sign-off command's drc check of the top
+   * - R28
+     - The deck was sampled on an earlier trial grid, whose south straps lay
+       1.27 um apart, and no window covered the south-west corner.
+     - minor
+     - The committed grid was sampled again with a south-west window.
+     - the sign-off command's drc check of the top on the next whole run
+   * - R29
+     - The margin straps run to the block's edges (``VSS`` from x = 0.07 um),
+       which the integration notes do not tell the chip team, and those notes
+       still describe M8 at a 12 um pitch.
+     - minor
+     - The integration notes give the new grid and ask for M8 and M9 of the
+       chip to keep 1 um clear of the block's edges.
+     - reading of the integration notes

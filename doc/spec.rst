@@ -690,36 +690,46 @@ chain of single-cut stacks.
 With 3.9 ohm per um of strap, 11.8 ohm a V5 cut and 8.2 ohm a V6 or V7 cut,
 this path drops about 10 mV, which is why the M8 pair sits astride the
 mid-height and the mesh is sized to about 4 mV.
-An analysis of this grid, rebuilt on the routed top of run 007 with the
-resistances of the sign-off, gave 2.07% on ``VDD`` and 2.12% on ``VSS``, the
-worst at tile terminals (an estimate outside the sign-off, not recorded as a
-run).
 The sign-off of run 009 on the mesh alone read 2.13% at the tile terminals,
 but 3.85% on ``VDD`` and 3.53% on ``VSS`` at the east end of the cell rows in
 the margins over and under the tiles.
 Those rows reached the mesh only along their rails, 18 nm wide, from the M5
 straps of the channels, and the margin over tile 15 has a channel on its west
 side only, so its rails carried the rows' current 51 um.
-The outermost M8 straps of a 12 um mesh ended 4 nm short of the margins' M5
-stubs of one rail (``VDD`` in the north margin, ``VSS`` in the south), so no
-stack joined them, and the grid generator's repair of channels put a strap of
+The outermost M8 straps of a 12 um mesh overlapped the margins' M5 stubs of
+one rail (``VDD`` in the north margin, ``VSS`` in the south) by only 4 nm, too
+little for a cut, and the grid generator's repair of channels put a strap of
 only the other rail into each margin.
 
-Each margin therefore carries one M8 strap of each rail, 0.5 um wide, with
-stacks down to the margin's M5 stubs every 5.4 um.
+Each margin therefore carries one M8 strap of each rail, 0.5 um wide, with a
+stack down to every M5 strap of the rail that it crosses, one every 5.4 um.
 The rail whose stubs reach nearer the tile has its strap centred 0.72 um from
-the tile's edge, and the other rail's strap lies 1.04 um further out, more
-than the deck's 0.5 um for straps of that width.
-The grid generator drops a strap of 0.96 um this near a tile, and keeps straps
-of 0.5 um.
-The mesh pitch of 11.88 um keeps the outermost 2 um straps 1 um clear of the
-margin straps, as the deck asks of long M8 of that width, and the pair at
-mid-height stays where it was; ``flow/pdn_top.tcl`` stops if that clearance is
-short.
-An analysis of this grid rebuilt on the routed top of run 009, with the
-resistances and source points of the sign-off (an estimate outside the
-sign-off, in the record of run 010), gave 2.17% on ``VDD`` and 2.16% on
-``VSS`` at the tile terminals and at most 1.0% at any cell of the top.
+the tile's edge, and the other rail's strap lies 1.04 um further out, just
+over the deck's 1 um beside M8 of 1 um or wider.
+The grid generator drops a strap of 0.96 um this near a tile without a
+message, and keeps straps of 0.5 um, so the grid script checks after
+generation that each margin strap is whole, 1 um clear of other M8, and has a
+stack on each M5 strap that it crosses.
+The mesh pitch of 11.88 um keeps the outermost 2 um straps 1.21 um clear of
+the margin straps, and the pair at mid-height stays where it was.
+The new stacks block M6 and M7 in the margins where they stand.
+
+A static analysis outside the sign-off (OpenROAD's solver with the
+sign-off's sheet resistances, source points and instance power), run on the
+routed top of run 009 with its grid rebuilt, reproduced the sign-off's 3.85%
+and 3.53% on the old grid.
+On this grid it gave the figures below, which are estimates and stand in the
+record of the next whole run beside that run's sign-off.
+
+==========================  ============  ==================
+Estimate on run 009         12 um mesh    with margin straps
+==========================  ============  ==================
+``VDD``, worst node         3.85%         2.17%
+``VSS``, worst node         3.53%         2.16%
+``VDD``, worst tile node    2.14%         2.17%
+``VSS``, worst tile node    2.22%         2.16%
+Worst cell of the top       3.85%         1.00%
+==========================  ============  ==================
 
 Budgets
 -------

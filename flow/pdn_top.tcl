@@ -34,10 +34,11 @@ set m8_offset [expr {fmod($middle - ($m8_width + $m8_spacing) / 2.0 - $core_y, $
 
 # Give each margin over and under the tiles one M8 strap of each rail, 0.5 um
 # wide, over the margin's M5 stubs, so that stacks feed the margin rows every
-# 5.4 um. The rail whose stubs reach nearest the tile lies 0.72 um from the tile
-# (its centre), the other 1.04 um beyond it. pdngen drops a strap of 0.96 um
-# this near a tile, and 0.5 um at the deck's 0.5 um spacing keeps both. The mesh
-# pitch keeps the outermost 2 um straps 1 um clear of them.
+# 5.4 um. The rail whose stubs reach nearest the tile is centred 0.72 um from
+# the tile, the other 1.04 um beyond it, just over the deck's 1 um beside long
+# M8. pdngen drops a 0.96 um strap this near a tile without a message, so the
+# built straps are checked after pdngen. The mesh pitch keeps the outermost
+# 2 um straps 1.21 um clear of them.
 set tile_bottom [expr {[$die yMin] / double($dbu) + $tile_gap}]
 set tile_top [expr {[$die yMax] / double($dbu) - $tile_gap}]
 set margin_width 0.5
@@ -46,12 +47,6 @@ set margin_step [expr {$margin_width + 1.04}]
 set margin_straps [list \
   VSS [expr {$tile_bottom - $margin_near}] VDD [expr {$tile_bottom - $margin_near - $margin_step}] \
   VDD [expr {$tile_top + $margin_near}] VSS [expr {$tile_top + $margin_near + $margin_step}]]
-set mesh_edge [expr {$middle + $m8_spacing / 2.0 + $m8_width}]
-set mesh_edge [expr {$mesh_edge + floor(($core_y + $core_height - $mesh_edge) / $m8_pitch) * $m8_pitch}]
-set clearance [expr {$tile_top + $margin_near - $margin_width / 2.0 - $mesh_edge}]
-if {$clearance < 1.0 - 1e-6} {
-  utl::error FLW 61 "the outermost M8 mesh strap lies [format %.3f $clearance] um from the margin strap, under 1 um"
-}
 
 # Centre the source columns, 50 um apart, and the M9 pairs on them
 set source_pitch 50.0
@@ -94,6 +89,54 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tile -macro -cells rre_tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M5 M8} {*}$stack_cuts
 pdngen
+
+# Check each margin strap: whole, 1 um clear of other M8, and a stack on every
+# M5 strap of its rail that it crosses
+set margin_misses 0
+foreach {net y} $margin_straps {
+  set low [expr {round(($y - $margin_width / 2.0) * $dbu)}]
+  set high [expr {round(($y + $margin_width / 2.0) * $dbu)}]
+  set strap {}
+  set stubs 0
+  set stacks 0
+  set gap 1e9
+  foreach supply {VDD VSS} {
+    foreach wire [[$block findNet $supply] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} { set via [$box getTechVia] }
+          if {$supply eq $net && [[$via getTopLayer] getName] eq "M8" && [$box yMin] >= $low && [$box yMax] <= $high} {
+            incr stacks
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$supply eq $net && $layer eq "M5" && [$box yMin] <= $low && [$box yMax] >= $high} {
+          incr stubs
+        }
+        if {$layer ne "M8"} continue
+        if {$supply eq $net && [$box yMin] == $low && [$box yMax] == $high} {
+          lappend strap [$box getDX]
+        } elseif {[$box yMin] >= $high} {
+          set gap [expr {min($gap, [$box yMin] - $high)}]
+        } elseif {[$box yMax] <= $low} {
+          set gap [expr {min($gap, $low - [$box yMax])}]
+        }
+      }
+    }
+  }
+  set length [expr {[llength $strap] == 1 ? [lindex $strap 0] / double($dbu) : 0}]
+  set gap [expr {$gap / double($dbu)}]
+  puts [format "pdn: margin strap %s at %.3f um, %.1f um long, %.3f um clear, %d stacks on %d M5 straps" \
+    $net $y $length $gap $stacks $stubs]
+  if {$length < 0.99 * $core_width || $gap < 1.0 - 1e-6 || $stubs == 0 || $stacks < $stubs} {
+    incr margin_misses
+  }
+}
+if {$margin_misses} {
+  utl::error FLW 61 "$margin_misses margin straps are missing, cut, too close to other M8 or short of stacks"
+}
 
 # Check the grid, which has source points and no supply pins
 set_layer_parasitics
