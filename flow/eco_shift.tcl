@@ -38,7 +38,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_design
+# Keep a margin on slew and capacitance, because the scan nets are long and
+# their detailed routes read a few percent above the estimate (run 010: a
+# 250 um scan net at 324.8 ps against 320)
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement -max_displacement {1000 100}
 foreach inst $locked {
