@@ -31,7 +31,10 @@ TOP_SPEF ?= build/rre_top/final_CORNER.spef
 # Time limit of each Icarus step
 XPROP_MINUTES ?= 30
 
-.PHONY: check-own check-scan check-xprop check-mutants-equiv check-flat check-skew check-utilization check-slvt
+# Time limit of the Verilator build and of each bench run
+NETLIST_BENCH_MINUTES ?= 40
+
+.PHONY: check-own check-scan check-xprop check-netlist-bench check-mutants-equiv check-flat check-skew check-utilization check-slvt
 
 # Run every check side by side, a log each in $(CHECKS_OUT)/logs, and fail if
 # any failed. An estimate of parasitics is made once, ahead of them.
@@ -82,6 +85,11 @@ check-xprop: $(CHECK_NETLISTS)
 	checks/xprop.sh rtl $(CHECKS_OUT)/xprop_rtl $(XPROP_MINUTES) designs/rre_top.json || failed="$$failed rtl"; \
 	if [ -n "$$failed" ]; then echo "check-xprop: FAIL on$$failed"; exit 1; fi; \
 	echo "check-xprop: PASS on the tile's RTL, the top's RTL with the tile's netlist, the netlists and the whole RTL"
+
+# Run the workload and backpressure tests on both final netlists together
+check-netlist-bench: $(CHECK_NETLISTS)
+	@checks/netlist_bench.sh $(CHECKS_OUT)/netlist_bench $(NETLIST_BENCH_MINUTES) designs/rre_top.json \
+	  $(TOP_NETLIST) $(TILE_NETLIST)
 
 # Prove the tile's surviving mutants equivalent to the tile
 # EQUIV_MUTANTS picks mutants of tb/equiv/mutants.toml by number.

@@ -401,3 +401,12 @@ mid-height had not moved.
      - The integration notes give the new grid and ask for M8 and M9 of the
        chip to keep 1 um clear of the block's edges.
      - reading of the integration notes
+
+Run 010 measured what these rows name.
+The grid script found each margin strap whole, 1.04 um clear of other M8,
+with 744 stacks on 186 M5 straps, and the grid had no missing stack (R26).
+The sign-off command read 2.17% of static drop on ``VDD`` and 2.16% on
+``VSS``, as the estimate gave (R25, R24), and its deck found no judged marker
+in 384 windows (R27, R28).
+The integration notes give the new grid and the clearance at the block's
+edges (R29).

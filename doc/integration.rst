@@ -12,15 +12,14 @@ supply it, connect its neighbours and test it.
 The behaviour at the ports and registers is specified in *Taffrail-RRE
 interface*, and the floorplan and clocking in *Taffrail-RRE specification*.
 
-The figures in this guide come from the present build, run 009 of both
-levels.
-Each one names its run, and the release run replaces them.
+The figures in this guide come from release 1.0 and its release run, run
+010, unless they name another run.
 
 Outline and pins
 ----------------
 
 =====================================  ==========================
-Figure                                 Value (run 009)
+Figure                                 Value (run 010)
 =====================================  ==========================
 die                                    1,009.152 x 181.44 um
 tile, placed 16 times in R0            50.976 x 172.8 um
@@ -51,8 +50,8 @@ Each data pin sits straight over or under the tile pin that it connects to,
 so lane k of ``ingL_data`` and ``egr_data`` and bits 36k+35:36k of the refill
 bus are over or under tile k.
 The control pins of the links are over and under the strip.
-The table below is generated from the database of run 009 by ``make
-pin-table``.
+The table below is generated from the database of run 011 by ``make
+pin-table``, and is the same for run 010.
 
 .. include:: pins_rre_top.rst
 
@@ -74,20 +73,20 @@ that mean.
 =====  ==================  ==================  ==================
 Clock  SS, 0.63 V, 100 C   TT, 0.7 V, 25 C     FF, 0.77 V, 0 C
 =====  ==================  ==================  ==================
-clk    554.2 ps            446.3 ps            388.7 ps
-hclk   69.4 ps             52.0 ps             42.0 ps
+clk    556.0 ps            448.1 ps            390.6 ps
+hclk   69.7 ps             52.3 ps             42.2 ps
 =====  ==================  ==================  ==================
 
-These are the sign-off command's ``clock_arrival`` figures of run 009
+These are the sign-off command's ``clock_arrival`` figures of run 010
 (``clock_arrival_clk_func_SS_ns`` and the rest in
 ``build/signoff/rre_top/report.json``), the same in both modes.
 Each is the mean over the registers of the strip, midway between the early
 and the late arrival with the 5% derates.
 The header of each hand-off constraint file repeats the figure of its corner.
 
-The registers of the array spread over 65.3, 48.7 and 44.5 ps at SS, TT and
-FF, and the latest is clocked 563.7 ps after the ``clk`` pin at SS (run 009,
-extracted parasitics, no derates).
+The registers of the array spread over 78.6, 66.9 and 63.9 ps at SS, TT and
+FF, and the latest is clocked 584.1 ps after the ``clk`` pin at SS (run 010,
+``check-skew``, extracted parasitics, no derates).
 Note that the clock tree path of ``clk`` in the top's Liberty model lies near
 the arrival at the tiles' clock pins (about 425 ps at SS), well short of the
 mean.
@@ -183,8 +182,11 @@ Supply and bumps
 The block has one supply, ``VDD`` and ``VSS``, at the kit's 0.7 V.
 Its tiles have M1 and M2 rails and M5 straps, which the top joins by via
 stacks to its mesh of 2.0 um straps on M8 and M9.
-Each rail has a strap every 12 um on M8, with one pair astride the tiles'
+Each rail has a strap every 11.88 um on M8, with one pair astride the tiles'
 mid-height, and every 6.25 um on M9.
+The margins over and under the tiles carry one 0.5 um M8 strap of each rail.
+The M8 and M9 straps run to the block's edges (``VSS`` on M8 from 0.07 um),
+so your own M8 and M9 must keep 1 um clear of the block's outline.
 
 The static IR drop was signed against one source point for each rail every
 50 um on the M9 straps.
@@ -195,10 +197,10 @@ and 140.72 um from the south edge), 60 points a rail.
 ``signoff/rre_top.sources.toml`` holds them for the sign-off command.
 The bumps of the chip must feed the mesh at these points or more densely.
 The limit is 3% of static drop on each rail.
-The tile drops 0.37% and the top 3.85% on ``VDD`` and 3.53% on ``VSS``
-(run 009), which misses the top's 2.5% (see Open misses).
-On the workload the block takes 217.4 mW at TT, 210.4 mW of it in the tiles
-(run 009).
+The tile drops 0.37% and the top 2.17% on ``VDD`` and 2.16% on ``VSS``
+(run 010), within the split of 0.5% and 2.5%.
+On the workload the block takes 218.1 mW at TT, 210.4 mW of it in the tiles
+(run 010).
 
 Scan and test
 -------------
@@ -222,7 +224,7 @@ Chain      Clock   Registers                        Flops   Polarity
 
 The kit's scan flop has only an inverted output, so a chain with an odd
 number of flops shifts out the complement of what was shifted in.
-The lengths are those of run 009, and the project's scan shift check passed
+The lengths are those of run 010, and the project's scan shift check passed
 on both levels.
 A full load takes 2,977 shift cycles.
 
@@ -308,18 +310,20 @@ project's constraints, and fails on a warning or on a difference of more than
 Open misses
 -----------
 
-The tile is signed off (run 009).
-The top is not, and the misses below stand in ``signoff/pending`` until they
-are mended.
-The release run refreshes this list.
+The tile is signed off (run 010).
+The top's sign-off failed in run 010 on one scan net 4.8 ps over the slew
+limit at SS, which a later commit mends (run 011 gives SIGNOFF PASS on the
+top rebuilt from its ECO stage), and on two stale pending rows.
+No single clean ``make signoff`` has yet given SIGNOFF PASS at both levels
+with the project's own checks passing, so the block is not signed off.
+The misses below stand in ``signoff/pending`` until they are mended.
 
-The static IR drop of the top is 3.85% (26.9 mV) on ``VDD`` and 3.53%
-(24.7 mV) on ``VSS`` against its 2.5%.
-The worst cells are the port and hold buffers at the east end of the rows in
-the margins over and under the tiles, which the mesh reaches only along their
-rails; the tiles' own supply nodes drop 2.13% and the strip at most 0.9%.
+One mutant at the top, the round stage's enable with ``normal_valid`` stuck
+at 1, is neither caught by the testbench nor proved equivalent.
+It differs only on ``egr_data`` while ``egr_valid`` is low, which the
+interface leaves undefined, so you must not use ``egr_data`` while
+``egr_valid`` is low.
 
-Flat timing of both levels misses hold by 0.6 ps at FF from ``refill_in[80]``
-into tile 2, where the top's own sign-off reads +5.7 ps.
-Until that is mended, your ``refill_in`` inputs must not change before 1 ps
-after the mean clock arrival.
+The four-state simulation of the whole RTL does not compile in Icarus within
+30 minutes; the runs of the tile's RTL, of the top's RTL with the tile's
+netlist and of both final netlists pass.

@@ -7,49 +7,63 @@ abstract, its constraints and the views of the tile.
 How you place, clock, supply and test the block is in *Taffrail-RRE
 integration notes*.
 
-Every figure below names the run it comes from.
-Run 009 is the present build of both levels, and the release run replaces
-each of its figures with its own.
+Every figure below comes from the release run, run 010, unless it names
+another run.
 
 Release 1.0
 -----------
 
-=========================  =======================  =======================
-Item                       Tile                     Top
-=========================  =======================  =======================
-commit                     fd2778d (run 009)        10c580c (run 009)
-sign-off verdict           SIGNOFF PASS (run 009)   SIGNOFF OPEN (run 009)
-=========================  =======================  =======================
+Release 1.0 is commit 106bcef.
+Its release run, run 010, was one ``make signoff`` from a clean checkout of
+that commit on an empty ``build/``, at 8 threads, and took 186.5 minutes.
 
-The tile is signed off.
-The top has run the whole sign-off and does not pass it yet.
-Each of its misses has a row in ``signoff/pending`` and is listed under
-Pending below.
+=========================  ==============================
+Level                      Verdict of the release run
+=========================  ==============================
+``rre_tile``               SIGNOFF PASS
+``rre_top``                SIGNOFF FAIL (ir, electrical)
+own checks                 fail (check-xprop)
+=========================  ==============================
+
+The tile is signed off, and release 1.0 as a whole is not.
+The top failed the sign-off command on one scan net 4.8 ps over the slew
+limit, and on two pending rows of IR drop that the run had closed (the drop
+read 2.17% on ``VDD`` and 2.16% on ``VSS`` against 2.5%).
+The own checks failed only on the four-state run of the whole RTL.
+Commit 46ad87f, after the release, gives the top's shift-mode ECO a 10% slew
+margin and drops the stale rows; run 011 reran the top's ECO stage with it
+on run 010's build, and that top's whole sign-off gave SIGNOFF PASS.
+The next release run is due at that commit.
+The workload at 64 operands a cycle and the backpressure tests passed on the
+RTL, on each level's final netlist in the sign-off command, and on both final
+netlists of run 010 together by ``make check-netlist-bench``.
 The RTL of both levels is frozen at commit fa16e0e.
 
 Results
 ~~~~~~~
 
 Timing is at SS (0.63 V, 100 C) with 5% derates, from the sign-off command,
-unless the row names another corner.
-Every figure that misses its limit is under Pending.
+unless the row names another corner or a check.
 
-============================================  =================  =========================  ====
-Figure                                        Limit              Value                      Run
-============================================  =================  =========================  ====
-tile setup slack, func and shift              0                  +19.9 ps                   009
-tile hold slack, FF                           0                  +4.3 ps                    009
-tile clock skew                               60 ps              41.0 ps                    009
-top setup slack, func and shift               0                  +57.4 ps                   009
-top hold slack, every mode, FF                0                  +5.7 ps (FF, func and shift)                    009
-mean clock arrival of ``clk``, SS / TT / FF                      554.2 / 446.3 / 388.7 ps   009
-clock insertion, SS                           595 ps             563.7 ps                   009
-array clock skew, SS / TT / FF                100 ps             65.3 / 48.7 / 44.5 ps      009
-static IR drop, tile                          0.5%               0.37%                      009
-static IR drop, top, VDD / VSS                2.5%               3.85% on VDD, 3.53% on VSS                      009
-die area                                      189,972 um2        183,101 um2                009
-power on the workload, TT                                        217.4 mW (210.4 mW the tiles)                   009
-============================================  =================  =========================  ====
+===========================================  ===========  =============================
+Figure                                       Limit        Value
+===========================================  ===========  =============================
+tile setup slack, func and shift             0            +19.9 ps
+tile hold slack, FF                          0            +4.3 ps
+tile clock skew                              60 ps        41.0 ps
+top setup slack, func and shift              0            +53.8 ps
+top hold slack, FF, func / shift             0            +6.1 / +6.0 ps
+top slew, SS                                 320 ps       324.8 ps on one scan net
+mean clock arrival of ``clk``, SS / TT / FF               556.0 / 448.1 / 390.6 ps
+clock insertion, SS (check-skew)             595 ps       584.1 ps
+array clock skew, SS / TT / FF (check-skew)  100 ps       78.6 / 66.9 / 63.9 ps
+static IR drop, tile                         0.5%         0.37%
+static IR drop, top, VDD / VSS               2.5%         2.17% / 2.16%
+flat hold across both levels, SS / FF        0            +19.2 / +5.1 ps
+flat stall path into tile 15, SS             0            +341.2 ps
+die area                                     189,972 um2  183,101 um2
+power on the workload, TT                                 218.1 mW (210.4 mW the tiles)
+===========================================  ===========  =============================
 
 Pending
 ~~~~~~~
@@ -62,22 +76,22 @@ Pending
      - Figure
      - Cause
      - Run
-   * - static IR drop of the top
-     - 3.85% on VDD, 3.53% on VSS against 2.5%
-     - the rows in the margins over and under the tiles have no stack of their own to the mesh and draw their current along their rails; the tiles' nodes read 2.13%
-     - 009
-   * - flat hold into the tiles
-     - -0.6 ps at FF
-     - the tiles' views take their check arcs at a data slew of 0 ps, 3.4 ps optimistic on the refill pins
-     - 009
+   * - slew of one scan net at the top
+     - 324.8 ps at SS against 320 ps
+     - the shift-mode ECO repaired ``wire12769`` (a BUFx2 driving 250 um to tile 6's ``scan_in[1]``) against the estimate of its route, and the detailed route read more; mended at commit 46ad87f (run 011)
+     - 010
+   * - two stale pending rows of IR drop
+     - nothing fails under them
+     - the margin straps met the limit in this run, and the rows were still listed; removed at commit 46ad87f
+     - 010
    * - one mutant at the top
      - 1 of 50 neither killed nor proved
      - the round stage's enable with ``normal_valid`` stuck at 1; the proof stayed undecided, and the mutant differs only where the interface leaves ``egr_data`` undefined
-     - 009
+     - 010
    * - four-state run of the whole RTL
      - does not compile in 30 minutes
      - per-bit generate blocks of the prefix adders in Icarus; the tile RTL, the top RTL on the tile netlist and both netlists pass
-     - 009
+     - 010
 
 Hand-off views
 --------------
@@ -118,9 +132,9 @@ Variable           Default              Use
 ``HANDOFF_TILE``   ``build/rre_tile``   where the tile's final views are read
 =================  ===================  ===============================================
 
-On the views of run 009, with ``HANDOFF_DEPS`` empty, the target wrote its 24
-views with the manifest, and every constraint file matched the project's
-constraints within 1 ps.
+On the release run's build, from the clean checkout of commit 106bcef, the
+target wrote its 24 views with the manifest, and every constraint file
+matched the project's constraints within 1 ps.
 
 The top's Liberty model leaves out the 5% derates in its setup and hold
 arcs (see *Taffrail-RRE integration notes*, section What the abstracts
@@ -128,4 +142,5 @@ model).
 
 ``make pin-table`` writes the pin table of *Taffrail-RRE integration notes*
 from the top's final database.
-The release run refreshes it together with the views.
+On run 011's database it wrote the same table as on run 009's; the pins
+did not move.

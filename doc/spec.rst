@@ -585,6 +585,7 @@ placement estimate, so the tree inside a tile must stay near 170 ps on
 average, with its clock gates one buffer level below the pin.
 In run 009 the latest register of the array was clocked at 563.7 ps at SS
 with extracted parasitics, and the tile's mean arrival was 180.5 ps.
+With the margin straps of the grid (run 010) it was 584.1 ps.
 
 The branch to the strip leaves the shared trunk as late as the floorplan
 allows.
@@ -605,7 +606,8 @@ The stall register that drives the bus hangs on the strip's own branch with
 the other strip registers, between 505 and 595 ps.
 Its path to the gates of the far tile closes without a lead of its own, by
 about 45 ps on paper at the latest launch (see Budgets).
-Flat timing of both levels in run 009 gave it +318.5 ps into tile 15 at SS.
+Flat timing of both levels gave it +318.5 ps into tile 15 at SS in run 009
+and +341.2 ps in run 011.
 The four write-command registers of the links also reach clock-gate enables
 in every tile (the second capture registers), whose gates are clocked about
 120 ps before the mean of the tile's registers.
@@ -718,8 +720,9 @@ A static analysis outside the sign-off (OpenROAD's solver with the
 sign-off's sheet resistances, source points and instance power), run on the
 routed top of run 009 with its grid rebuilt, reproduced the sign-off's 3.85%
 and 3.53% on the old grid.
-On this grid it gave the figures below, which are estimates and stand in the
-record of the next whole run beside that run's sign-off.
+On this grid it gave the figures below, which are estimates; they stand in
+the record of run 010, whose sign-off read 2.17% on ``VDD`` and 2.16% on
+``VSS`` on the routed top of this grid.
 
 ==========================  ============  ==================
 Estimate on run 009         12 um mesh    with margin straps

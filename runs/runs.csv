@@ -13,3 +13,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 008,7c8e28a,rre_top,global route,11.1,0.0,10.0,0,,,,008_top_closure_trials.rst
 009,fd2778d,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,009_closure_run.rst
 009,10c580c,rre_top,signoff,57.4,0.0,5.7,0,0,142620,15875,009_closure_run.rst
+010,106bcef,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,010_release_run.rst
+010,106bcef,rre_top,signoff,53.8,0.0,6.0,0,0,142803,18386,010_release_run.rst
+011,46ad87f,rre_top,signoff,53.9,0.0,6.0,0,0,142803,18383,010_release_run.rst

@@ -33,3 +33,39 @@ run,commit,level,stage,threads,wall_s,peak_gb
 009,10c580c,rre_top,6_eco_shift,8,946,8.99
 009,10c580c,rre_top,final,8,138,2.81
 009,10c580c,rre_top,gds,8,9,0.71
+010,106bcef,rre_tile,1_synth,8,30,0.40
+010,106bcef,rre_tile,2_floorplan,8,4,0.37
+010,106bcef,rre_tile,3_pdn,8,20,0.56
+010,106bcef,rre_tile,4_1_gpl,8,54,0.59
+010,106bcef,rre_tile,4_place,8,34,0.89
+010,106bcef,rre_tile,5_cts,8,491,1.00
+010,106bcef,rre_tile,6_1_grt,8,235,1.78
+010,106bcef,rre_tile,6_route,8,431,6.16
+010,106bcef,rre_tile,6_route_extract,8,8,0.24
+010,106bcef,rre_tile,6_eco,8,334,6.63
+010,106bcef,rre_tile,final,8,83,1.86
+010,106bcef,rre_tile,gds,8,5,0.51
+010,106bcef,rre_tile,abstract_lef,8,3,0.30
+010,106bcef,rre_tile,abstract_ss,8,46,0.70
+010,106bcef,rre_tile,abstract_tt,8,47,0.70
+010,106bcef,rre_tile,abstract_ff,8,46,0.70
+010,106bcef,rre_top,1_synth,8,17,3.48
+010,106bcef,rre_top,2_floorplan,8,6,0.33
+010,106bcef,rre_top,3_pdn,8,115,2.18
+010,106bcef,rre_top,4_1_gpl,8,61,0.56
+010,106bcef,rre_top,4_place,8,145,2.39
+010,106bcef,rre_top,5_cts,8,303,1.07
+010,106bcef,rre_top,6_1_grt,8,2029,3.89
+010,106bcef,rre_top,6_route,8,1013,7.85
+010,106bcef,rre_top,6_route_extract,8,10,0.33
+010,106bcef,rre_top,6_eco,8,656,9.19
+010,106bcef,rre_top,6_eco_extract,8,8,0.32
+010,106bcef,rre_top,6_eco_shift,8,970,8.87
+010,106bcef,rre_top,final,8,142,2.67
+010,106bcef,rre_top,gds,8,9,0.72
+011,46ad87f,rre_top,6_route_extract,8,9,0.33
+011,46ad87f,rre_top,6_eco,8,651,8.97
+011,46ad87f,rre_top,6_eco_extract,8,8,0.32
+011,46ad87f,rre_top,6_eco_shift,8,1085,9.06
+011,46ad87f,rre_top,final,8,204,2.67
+011,46ad87f,rre_top,gds,8,13,0.72

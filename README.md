@@ -9,15 +9,20 @@ exact and the rounded result does not depend on arrival order.
 The engine is a row of 16 hardened lane tiles (`rre_tile`) with the top's own
 logic (`rre_top`) in a strip at the west end, built in ASAP7 at 850 MHz.
 
-![Routed top level: the strip at the west end and 16 tiles (run 009)](doc/images/rre_top_final.png)
+![Routed top level of release 1.0: the strip at the west end and 16 tiles](doc/images/rre_top_final.png)
 
-The tile is **signed off** (SIGNOFF PASS, run 009).
-The top is routed to GDS at full size and its whole sign-off gives
-**SIGNOFF OPEN** (run 009): 28 checks pass, and its static IR drop misses the
-limit on both rails.
-That miss and the project's own misses are listed in `signoff/pending` and
-under Status below.
-The design is therefore not signed off.
+This is release 1.0 (`doc/release.rst`), commit 106bcef, and every figure
+below comes from its release run, run 010: one `make signoff` from a clean
+checkout on an empty `build/`, which took 186.5 minutes.
+In that run the tile gave **SIGNOFF PASS**; the top gave **SIGNOFF FAIL** on
+one scan net 4.8 ps over the slew limit and on two pending rows of IR drop
+that the run itself had closed; and the own checks failed on the four-state
+run of the whole RTL.
+**The design is therefore not signed off.**
+Commit 46ad87f mends the slew miss and drops the stale rows; run 011 reran
+the top's ECO stage with it on run 010's build, and its top sign-off gives
+**SIGNOFF PASS** (see Status).
+No clean `make signoff` has yet run at that commit.
 
 The RTL is frozen at commit fa16e0e.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -25,35 +30,35 @@ named in its commit.
 
 ## Targets and results
 
-Figures come from run 009, the build of both levels at commit fd2778d with
-the top's shift-mode ECO of commit 10c580c, unless the last column names
-another run.
+Every figure comes from run 010, the release run at commit 106bcef, unless
+the last column names another run.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, from the
 sign-off command's whole runs.
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +57.4 ps | 009 |
-| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +5.7 ps at FF in both modes | 009 |
-| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 009 |
-| Throughput | 64 operands a cycle | 64.0 | 009, bench test=workload |
-| Latency, last contribution to result | 14 cycles at most | 13 | 009, bench test=workload |
-| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 009 |
-| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 15,875 routed | 009 |
+| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +53.8 ps | 010 |
+| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +6.1 ps (func) and +6.0 ps (shift) at FF | 010 |
+| Slew, every pin | 320 ps at SS | tile met; top 324.8 ps on one scan net (`wire12769`) | 010 (met in run 011) |
+| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 010 |
+| Throughput | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.0 on both final netlists together | 010, bench test=workload; check-netlist-bench on run 010's netlists |
+| Latency, last contribution to result | 14 cycles at most | 13 | 010, bench test=workload |
+| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 010 |
+| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 18,386 routed | 010 |
 | Slots per lane | 2 to 5, nearest 28,000 cells | 4 | 001 |
-| Tile utilization | 58% | 58.4% | 009 check-utilization |
-| Channels between tiles | 12 um at most | 9.9 um | 009 check-utilization |
-| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 009 goals |
-| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 009 goals |
-| Clock insertion, `clk` pin to any register | 595 ps at SS | 563.7 ps (tile's mean 180.5 ps) | 009 check-skew |
-| Clock skew, array / inside the tile | 100 ps / 60 ps | array 65.3 / 48.7 / 44.5 ps at SS / TT / FF; tile 41.0 ps | 009 check-skew, tile sign-off |
-| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 3.85% on VDD, 3.53% on VSS | 009 |
-| SLVT share | 25% of cells at most | 1.75% | 009 check-slvt |
-| Line and branch coverage | 90% | 100% / 100% at both levels | 009 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; tile 100% / 75% | 009 |
-| Stall path, flat across both levels | positive slack | +318.5 ps into tile 15 at SS | 009 check-flat |
-| Flat hold across both levels | no negative slack | +19.2 ps at SS, -0.6 ps at FF | 009 check-flat |
-| Power on the workload (TT) | none | tile 13.1 mW; top 217.4 mW (210.4 mW the tiles) | 009 |
+| Tile utilization | 58% | 58.4% | 010 check-utilization |
+| Channels between tiles | 12 um at most | 9.9 um | 010 check-utilization |
+| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 010 goals |
+| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 010 goals |
+| Clock insertion, `clk` pin to any register | 595 ps at SS | 584.1 ps (tile's mean 180.5 ps) | 010 check-skew |
+| Clock skew, array / inside the tile | 100 ps / 60 ps | array 78.6 / 66.9 / 63.9 ps at SS / TT / FF; tile 41.0 ps | 010 check-skew, tile sign-off |
+| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.17% on VDD, 2.16% on VSS | 010 |
+| SLVT share | 25% of cells at most | 1.74% | 010 check-slvt |
+| Line and branch coverage | 90% | 100% / 100% at both levels | 010 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; tile 100% / 75% | 010 |
+| Stall path, flat across both levels | positive slack | +341.2 ps into tile 15 at SS | 010 check-flat |
+| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 010 check-flat |
+| Power on the workload (TT) | none | tile 13.1 mW; top 218.1 mW (210.4 mW the tiles) | 010 |
 
 ## Status
 
@@ -61,32 +66,42 @@ Closed:
 
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the timing budgets, the integration notes, the design review table with
-  its third review of the clock, floorplan and grid changes, and the draft
-  release notes (`doc/release.rst`).
+  its fourth review of the grid's margin straps, and the release notes
+  (`doc/release.rst`).
 - The reference model (`model/`) and its generated special-value cases.
 - The RTL of both levels, frozen at commit fa16e0e.
 - The self-checking testbench, with 100% line and branch coverage at both
   levels in CI.
 - The flow of both levels to GDS by make: synthesis, floorplan, pins, power
-  grid, scan, placement with a buffer at every port of the top in rows over
-  and under the tiles, the designed broadcast bus, SLVT clock trees, global
-  routing with an incremental second route, detailed routing, hold repair in
-  both modes at every stage, an ECO on the routed database (slew, setup with
-  SLVT, hold; and at the top a second session for the shift mode), fill,
-  final views, GDS, and the tile's abstracts written one corner a session at
-  the top's clock slew with derated check arcs.
-- The tile's whole sign-off (SIGNOFF PASS, run 009).
-- The top's clock: insertion 563.7 ps and array skew 65.3 ps at SS, port
-  skew and clock checks passing; its ports, shift-mode hold and DRC pass.
-- `make handoff`, which writes the views for the chip team with a manifest.
+  grid with straps and stacks of its own in the margins, scan, placement
+  with a buffer at every port of the top in rows over and under the tiles,
+  the designed broadcast bus, SLVT clock trees, global routing with an
+  incremental second route, detailed routing, hold repair in both modes at
+  every stage, an ECO on the routed database (slew, setup with SLVT, hold;
+  and at the top a second session for the shift mode), fill, final views,
+  GDS, and the tile's abstracts written one corner a session at the top's
+  clock slew with derated check arcs.
+- `make signoff` as one command from a clean checkout, its three parts side
+  by side (run 010).
+- The tile's whole sign-off (SIGNOFF PASS, run 010).
+- The top's static IR drop, clock, ports, hold in both modes and DRC, and
+  flat hold across both levels (run 010).
+- `make handoff`, which writes the views for the chip team with a manifest
+  (run on run 010's build from the clean checkout of commit 106bcef).
+- The workload at 64 operands a cycle and bit-exact results under random
+  egress backpressure on the RTL and on the final netlists: the sign-off
+  command runs both tests on each level's final netlist (the other level as
+  RTL), and `make check-netlist-bench` on the top's and the tile's final
+  netlists of run 010 together (written after the run, not part of
+  `make signoff`).
 
-Open (see `signoff/pending` and run 009):
+Open (see `signoff/pending` and the record of runs 010 and 011):
 
-- The top's static IR drop: 3.85% on VDD, 3.53% on VSS against 2.5%, at the east end of the rows
-  in the margins over and under the tiles, which the mesh does not reach by
-  a stack of their own. The tiles' nodes read 2.13% and the strip 0.9%.
-- Flat hold at FF: -0.6 ps from `refill_in[80]` into tile 2, where the top's
-  sign-off on the tiles' views reads +5.7 ps.
+- The top's slew: one scan net reached 324.8 ps at SS against 320 ps in run
+  010. Commit 46ad87f gives the shift-mode ECO a 10% margin; run 011 reran
+  the top's ECO stage and all after it on run 010's build and left no slew
+  or capacitance violator, and its whole top sign-off gives **SIGNOFF PASS**.
+  A clean release run at that commit has not run.
 - The four-state run of the whole RTL does not compile in Icarus within 30
   minutes; the runs of the tile's RTL, of the top's RTL with the tile's
   netlist and of both netlists pass.
@@ -101,26 +116,28 @@ Known weaknesses, not yet mended:
   100% says little about the adders and shifters.
 - The strip's deepest path (the scheduler's pick of a link into a link's
   `read_pointer`, about 30 gates) depends on where global placement leaves
-  its cone; it missed by 94.5 ps after the tree of run 009 and closed only
-  when the setup repair of global route made 37 of its cells SLVT.
+  its cone; it missed by 94.5 ps after the tree and closed only when the
+  setup repair of global route made its cells SLVT.
+- The margin straps' stacks cost the top's clock 20 ps of insertion and
+  13 ps of array skew at SS, and doubled the hold buffers of global route
+  (4,970 against 2,391 in run 009); why the tree's routes grew was not
+  traced.
 - The top's tree keeps the default wire rule, because the global router
   took double-spaced clock nets off M6 and round the tiles through the
-  margins with the new grid; why was not found (run 008).
-- The tiles' Liberty views take their check arcs at a data slew of 0 ps;
-  run 008 measured them 3.4 ps optimistic on the refill pins and about 6 ps
-  pessimistic on the ingress pins.
+  margins (run 008); why was not found.
+- The grid generator drops a margin strap of 0.72 or 0.96 um within about
+  0.5 um of a tile without a message; the grid script now checks the built
+  straps, but the cause was not found.
+- The top's input delays take their reference from the register nearest the
+  mean clock arrival, which is a strip register when the tiles are views and
+  a tile register in flat timing (7.8 ps apart at FF in run 009); the top's
+  hold repair sees only the first.
 - The top's Liberty views for the chip team (`make handoff`) leave the 5%
   derates out of their arcs.
-- `make signoff` has not yet run as one command from a clean checkout: the
-  figures above come from `make tile-abstract tile-gds`, `make top-gds`, the
-  sign-off runs of each level and `make check-own`, run one after another on
-  the same build.
 - `flow/eco_shift.tcl` repeats the locking and rerouting steps of
   `flow/eco.tcl`; they were not moved into a shared procedure, because
   `flow/eco.tcl` is an input of the tile's stages too and the change would
   have rebuilt the tile and then the top.
-- The project's own checks ran on the final views before the top's
-  shift-mode ECO; `check-scan` and `check-flat` ran again after it.
 
 ## Tools
 
@@ -142,9 +159,9 @@ model's tests, the tile through global placement with its floorplan check
 and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
-It took 15.2 minutes with the default 14 cores from a clean clone of commit
-c438655 with an empty HOME (`.ci/run`), and 24.4 minutes with `CI_CORES=6`
-from a clean clone of commit fd2778d while a top build ran beside it.
+It took 15.0 minutes with the default 14 cores from a clean clone of commit
+41d6621 with an empty HOME (`.ci/run`), and 26.7 minutes with `CI_CORES=6`
+from a clean clone of commit 106bcef beside the release run.
 
 ## Building
 
@@ -157,8 +174,9 @@ A stage is rebuilt when the content of its inputs changes.
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-gds`, `make top-gds` | a level's routed final database, netlist, parasitics and GDS |
 | `make tile-abstract` | the tile's LEF and Liberty views, from the routed tile |
-| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | every level to GDS, the sign-off command on each, and the project's own checks, side by side (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make check-own` | the project's own checks on the final views of both levels |
+| `make check-netlist-bench` | the testbench's workload and backpressure tests in Verilator on both final netlists together |
 | `make check-mutants-equiv` | the equivalence proofs of the mutant survivors |
 | `make handoff` | the views for the chip team, with a manifest, in `build/handoff` |
 | `make check-floorplan LEVEL=rre_top` | the floorplan and scan targets of a placed level |
