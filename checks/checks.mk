@@ -28,8 +28,12 @@ PARASITICS ?= extracted
 TILE_SPEF ?= build/rre_tile/final_CORNER.spef
 TOP_SPEF ?= build/rre_top/final_CORNER.spef
 
-# Time limit of each Icarus step
+# Time limit of each Icarus step. The whole RTL gets a longer one: Icarus
+# elaborates each generate block by walking every scope that the same generate
+# statement made anywhere in the design, so its time grows with the square of
+# the number of tiles (16, 38 and 159 s for 1, 2 and 4 tiles alone).
 XPROP_MINUTES ?= 30
+XPROP_RTL_MINUTES ?= 120
 
 # Time limit of the Verilator build and of each bench run
 NETLIST_BENCH_MINUTES ?= 40
@@ -75,16 +79,26 @@ check-scan: $(CHECK_NETLISTS)
 	if [ -n "$$failed" ]; then echo "check-scan: FAIL in$$failed"; exit 1; fi; \
 	echo "check-scan: PASS in rre_tile and rre_top"
 
-# The run of the top's whole RTL stays in the check, although Icarus does not
-# elaborate the prefix adders of 16 tiles within its time limit.
+# Four runs side by side, each with its log in its own folder; the whole RTL's
+# is the longest.
+XPROP_RUNS := rtl tile mixed netlist
 check-xprop: $(CHECK_NETLISTS)
-	@failed=""; \
-	checks/xprop.sh tile $(CHECKS_OUT)/xprop_tile $(XPROP_MINUTES) designs/rre_tile.json || failed="$$failed tile"; \
-	checks/xprop.sh mixed $(CHECKS_OUT)/xprop_mixed $(XPROP_MINUTES) designs/rre_top.json $(TILE_NETLIST) || failed="$$failed mixed"; \
-	checks/xprop.sh netlist $(CHECKS_OUT)/xprop_netlist $(XPROP_MINUTES) $(TOP_NETLIST) $(TILE_NETLIST) || failed="$$failed netlist"; \
-	checks/xprop.sh rtl $(CHECKS_OUT)/xprop_rtl $(XPROP_MINUTES) designs/rre_top.json || failed="$$failed rtl"; \
+	@run() { mode=$$1; shift; mkdir -p $(CHECKS_OUT)/xprop_$$mode; \
+	  { checks/xprop.sh $$mode $(CHECKS_OUT)/xprop_$$mode "$$@"; echo $$? > $(CHECKS_OUT)/xprop_$$mode.status; } \
+	    > $(CHECKS_OUT)/xprop_$$mode.log 2>&1; }; \
+	rm -f $(addprefix $(CHECKS_OUT)/xprop_,$(addsuffix .status,$(XPROP_RUNS))); \
+	run rtl $(XPROP_RTL_MINUTES) designs/rre_top.json & \
+	run tile $(XPROP_MINUTES) designs/rre_tile.json & \
+	run mixed $(XPROP_MINUTES) designs/rre_top.json $(TILE_NETLIST) & \
+	run netlist $(XPROP_MINUTES) $(TOP_NETLIST) $(TILE_NETLIST) & \
+	wait; \
+	failed=""; \
+	for mode in $(XPROP_RUNS); do \
+	  cat $(CHECKS_OUT)/xprop_$$mode.log; \
+	  [ "$$(cat $(CHECKS_OUT)/xprop_$$mode.status 2>/dev/null)" = 0 ] || failed="$$failed $$mode"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "check-xprop: FAIL on$$failed"; exit 1; fi; \
-	echo "check-xprop: PASS on the tile's RTL, the top's RTL with the tile's netlist, the netlists and the whole RTL"
+	echo "check-xprop: PASS on the whole RTL, the tile's RTL, the top's RTL with the tile's netlist and the netlists"
 
 # Run the workload and backpressure tests on both final netlists together
 check-netlist-bench: $(CHECK_NETLISTS)
