@@ -31,9 +31,10 @@ TOP_SPEF ?= build/rre_top/final_CORNER.spef
 # Time limit of each Icarus step. The whole RTL gets a longer one: Icarus
 # elaborates each generate block by walking every scope that the same generate
 # statement made anywhere in the design, so its time grows with the square of
-# the number of tiles (16, 38 and 159 s for 1, 2 and 4 tiles alone).
+# the number of tiles (16, 38 and 159 s for 1, 2 and 4 tiles alone, and
+# 135 minutes for the whole RTL beside a flow run).
 XPROP_MINUTES ?= 30
-XPROP_RTL_MINUTES ?= 120
+XPROP_RTL_MINUTES ?= 180
 
 # Time limit of the Verilator build and of each bench run
 NETLIST_BENCH_MINUTES ?= 40
