@@ -2,6 +2,7 @@
 # Tile mutant equivalence
 
 import argparse
+import functools
 import json
 import pathlib
 import re
@@ -143,22 +144,36 @@ def fresh_bit(module):
     return 1 + max(used)
 
 
-def expose(design, name, nets):
-    """Keep the cut nets as the only outputs."""
+def port_name(prefix, net):
+    return prefix + "_" + re.sub(r"\W", "_", net)
+
+
+def expose(design, name, nets, keep=False):
+    """Give the cut nets outputs, by default as the only outputs."""
     module = design["modules"][name]
-    for port in [p for p, v in module["ports"].items() if v["direction"] == "output"]:
-        del module["ports"][port]
-    for index, net in enumerate(nets):
+    if not keep:
+        for port in [p for p, v in module["ports"].items() if v["direction"] == "output"]:
+            del module["ports"][port]
+    for net in nets:
         if net not in module["netnames"]:
             raise RuntimeError(f"no net {net} in the tile")
-        module["ports"][f"cut{index}"] = {"direction": "output", "bits": list(module["netnames"][net]["bits"])}
+        module["ports"][port_name("cut", net)] = {"direction": "output", "bits": list(module["netnames"][net]["bits"])}
+
+
+def probe(design, name, nets):
+    """Add an output for each probed net of the tile."""
+    module = design["modules"][name]
+    for net in nets:
+        if net not in module["netnames"]:
+            raise RuntimeError(f"no net {net} in the tile")
+        module["ports"][port_name("probe", net)] = {"direction": "output", "bits": list(module["netnames"][net]["bits"])}
 
 
 def cut(design, name, nets):
     """Feed every reader of the cut nets from a new input instead."""
     module = design["modules"][name]
     bit = fresh_bit(module)
-    for index, net in enumerate(nets):
+    for net in nets:
         if net not in module["netnames"]:
             raise RuntimeError(f"no net {net} in the tile")
         old = module["netnames"][net]["bits"]
@@ -172,7 +187,7 @@ def cut(design, name, nets):
         for port in module["ports"].values():
             if port["direction"] == "output":
                 port["bits"] = [swap.get(b, b) for b in port["bits"]]
-        module["ports"][f"cut{index}"] = {"direction": "input", "bits": new}
+        module["ports"][port_name("cut", net)] = {"direction": "input", "bits": new}
 
 
 def prove(mutant, gold, files, work, seconds):
@@ -185,33 +200,53 @@ def prove(mutant, gold, files, work, seconds):
 
     # Prove the cut nets equal, then the outputs with both tiles reading the same cut nets
     nets = mutant.get("cut", [])
-    steps = [("outputs", lambda design, name: None)]
+    probes = mutant.get("probe", [])
+    plain = HERE / "harness.sv"
+    steps = [("outputs", {"gold": [], "gate": []}, plain, None)]
     if nets:
-        steps = [("cut nets", lambda design, name: expose(design, name, nets)),
-                 ("outputs", lambda design, name: cut(design, name, nets))]
-    for step, (title, change) in enumerate(steps):
-        verdict, reason = compare(gold, gate, change, work / f"step{step}", seconds)
+        steps = [("cut nets", {"gold": [(expose, nets)], "gate": [(expose, nets)]}, plain, None),
+                 ("outputs", {"gold": [(cut, nets)], "gate": [(cut, nets)]}, plain, None)]
+
+    # With a harness named in the table, its invariant is proved on the reference tile alone and then
+    # assumed for the outputs.
+    if "harness" in mutant:
+        harness = HERE / mutant["harness"]
+        outputs = [port for port, value in gold["modules"]["gold"]["ports"].items() if value["direction"] == "output"]
+        unread = [port for port in outputs if not re.search(rf"\.{port}\b", harness.read_text())]
+        if unread:
+            raise RuntimeError(f"{harness.name} does not compare {', '.join(unread)}")
+        steps = [("invariant", {"gold": [(probe, probes), (functools.partial(expose, keep=True), nets)]},
+                  harness, mutant["depth"]),
+                 steps[0],
+                 ("outputs", {"gold": [(probe, probes), (cut, nets)], "gate": [(cut, nets)]}, harness, None)]
+
+    for step, (title, changes, harness, depth) in enumerate(steps):
+        designs = {name: (gold if name == "gold" else gate, edits) for name, edits in changes.items()}
+        verdict, reason = compare(designs, harness, depth, work / f"step{step}", seconds)
         say(f"mutant {mutant['number']}: {title} {verdict}, {reason}")
         if verdict != "proved":
             return verdict, f"{title}: {reason}"
     return "proved", "every step proved"
 
 
-def compare(gold, gate, change, work, seconds):
+def compare(designs, harness, depth, work, seconds):
     work.mkdir(parents=True, exist_ok=True)
-    for name, design in (("gold", gold), ("gate", gate)):
+    for name, (design, edits) in designs.items():
         design = json.loads(json.dumps(design))
-        change(design, name)
+        for edit, nets in edits:
+            edit(design, name, nets)
         (work / f"{name}.json").write_text(json.dumps(design))
 
-    # Build the miter inside the harness
+    # Build the miter inside the harness, or let the harness compare the tiles itself
+    reads = "".join(f"read_json {work / (name + '.json')}\n" for name in designs)
+    if harness == HERE / "harness.sv":
+        reads += "miter -equiv -flatten gold gate miter\n"
+    top = "equiv_invariant" if depth else "equiv_harness"
     script = work / "miter.ys"
     script.write_text(
-        f"read_json {work / 'gold.json'}\n"
-        f"read_json {work / 'gate.json'}\n"
-        "miter -equiv -flatten gold gate miter\n"
-        f"read_verilog -sv {HERE / 'harness.sv'}\n"
-        "hierarchy -check -top equiv_harness\n"
+        reads +
+        f"read_verilog -sv {harness}\n"
+        f"hierarchy -check -top {top}\n"
         "proc\n"
         "flatten\n"
         "delete t:$scopeinfo\n"
@@ -230,16 +265,14 @@ def compare(gold, gate, change, work, seconds):
     if run(["yosys", "-q", "-s", str(script)], work / "miter.log") != 0:
         raise RuntimeError(f"Yosys could not build the miter, see {work / 'miter.log'}")
 
+    if depth:
+        return induction(work, depth, seconds)
+
     # Merge the equal signals, then prove the rest by induction, interpolation and pdr
     # dprove ends its pdr at -T, so the run limit leaves room for the steps before it.
-    log = work / "abc.log"
-    status = run(["yosys-abc", "-c", f"read_aiger {work / 'equiv.aig'}; print_stats; &get; &scorr -C 1000; &put; "
-                                     f"print_stats; dprove -v -T {seconds}"], log, 2 * seconds + 300)
-    text = log.read_text()
-    if status is None:
-        return "undecided", f"ABC did not end within {2 * seconds + 300} s"
-    if status != 0:
-        return "undecided", f"ABC stopped with status {status}"
+    status, text = abc(work, "abc", f"dprove -v -T {seconds}", 2 * seconds + 300)
+    if status:
+        return "undecided", status
     if "Networks are equivalent" in text:
         return "proved", "dprove reduced the miter to a constant"
     if "The network has no latches" in text and re.search(r"^UNSATISFIABLE", text, re.MULTILINE):
@@ -250,6 +283,38 @@ def compare(gold, gate, change, work, seconds):
         found = re.search(r"was asserted in frame (\d+)", text)
         return "differs", f"the tiles differ in cycle {found.group(1)}" if found else "dprove found the tiles to differ"
     return "undecided", "dprove gave no verdict"
+
+
+def abc(work, name, engine, seconds):
+    """Merge the equal signals, then run the engine."""
+    log = work / f"{name}.log"
+    status = run(["yosys-abc", "-c", f"read_aiger {work / 'equiv.aig'}; print_stats; &get; &scorr -C 1000; &put; "
+                                     f"print_stats; {engine}"], log, seconds)
+    if status is None:
+        return f"ABC did not end within {seconds} s", ""
+    if status != 0:
+        return f"ABC stopped with status {status}", ""
+    return None, log.read_text()
+
+
+def induction(work, depth, seconds):
+    """Check the invariant from reset with bmc3, then prove it by k-step induction."""
+    status, text = abc(work, "base", f"bmc3 -F {depth} -T {seconds}", seconds + 300)
+    if status:
+        return "undecided", status
+    found = re.search(r"was asserted in frame (\d+)", text)
+    if found:
+        return "fails", f"bmc3 found it false in cycle {found.group(1)}"
+    if f"No output asserted in {depth} frames" not in text:
+        return "undecided", f"bmc3 did not reach {depth} cycles"
+
+    status, text = abc(work, "step", f"ind -F {depth} -T {seconds} -v", seconds + 300)
+    if status:
+        return "undecided", status
+    found = re.search(r"Completed (\d+) iterations\.\s+Networks are equivalent", text)
+    if not found:
+        return "undecided", f"ind found no inductive step within {depth} cycles"
+    return "proved", f"no failure in {depth} cycles from reset, and {found.group(1)}-step induction holds"
 
 
 def main():
