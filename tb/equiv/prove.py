@@ -127,15 +127,19 @@ def ungate(design, name):
 
 
 def patch(mutant, work):
-    source = ROOT / mutant["file"]
-    lines = source.read_text().splitlines(keepends=True)
-    line = lines[mutant["line"] - 1]
-    if line.count(mutant["before"]) != 1:
-        raise RuntimeError(f"{mutant['file']}:{mutant['line']} no longer holds '{mutant['before']}'")
-    lines[mutant["line"] - 1] = line.replace(mutant["before"], mutant["after"])
-    copy = work / pathlib.Path(mutant["file"]).name
-    copy.write_text("".join(lines))
-    return copy
+    """Apply the mutant's edit, and any edits that confine it to one instance, to scratch copies."""
+    copies = {}
+    for edit in [mutant] + mutant.get("also", []):
+        source = ROOT / edit["file"]
+        copy = work / source.name
+        lines = (copy if copy in copies.values() else source).read_text().splitlines(keepends=True)
+        line = lines[edit["line"] - 1]
+        if line.count(edit["before"]) != 1:
+            raise RuntimeError(f"{edit['file']}:{edit['line']} no longer holds '{edit['before']}'")
+        lines[edit["line"] - 1] = line.replace(edit["before"], edit["after"])
+        copy.write_text("".join(lines))
+        copies[source.name] = copy
+    return copies
 
 
 def fresh_bit(module):
@@ -194,42 +198,77 @@ def prove(mutant, gold, files, work, seconds):
     work.mkdir(parents=True, exist_ok=True)
 
     # Read the mutated tile and ungate it
-    copy = patch(mutant, work)
-    gate = read_tile([copy if f.name == copy.name else f for f in files], "gate", work)
+    copies = patch(mutant, work)
+    gate = read_tile([copies.get(f.name, f) for f in files], "gate", work)
     ungate(gate, "gate")
 
     # Prove the cut nets equal, then the outputs with both tiles reading the same cut nets
     nets = mutant.get("cut", [])
     probes = mutant.get("probe", [])
     plain = HERE / "harness.sv"
-    steps = [("outputs", {"gold": [], "gate": []}, plain, None)]
+    steps = [("outputs", {"gold": [], "gate": []}, plain, "dprove")]
     if nets:
-        steps = [("cut nets", {"gold": [(expose, nets)], "gate": [(expose, nets)]}, plain, None),
-                 ("outputs", {"gold": [(cut, nets)], "gate": [(cut, nets)]}, plain, None)]
+        steps = [("cut nets", {"gold": [(expose, nets)], "gate": [(expose, nets)]}, plain, "dprove"),
+                 ("outputs", {"gold": [(cut, nets)], "gate": [(cut, nets)]}, plain, "dprove")]
 
     # With a harness named in the table, its invariant is proved on the reference tile alone and then
     # assumed for the outputs.
     if "harness" in mutant:
         harness = HERE / mutant["harness"]
-        outputs = [port for port, value in gold["modules"]["gold"]["ports"].items() if value["direction"] == "output"]
-        unread = [port for port in outputs if not re.search(rf"\.{port}\b", harness.read_text())]
+        unread = unread_outputs(gold, harness)
         if unread:
             raise RuntimeError(f"{harness.name} does not compare {', '.join(unread)}")
         steps = [("invariant", {"gold": [(probe, probes), (functools.partial(expose, keep=True), nets)]},
-                  harness, mutant["depth"]),
+                  harness, "induction"),
                  steps[0],
-                 ("outputs", {"gold": [(probe, probes), (cut, nets)], "gate": [(cut, nets)]}, harness, None)]
+                 ("outputs", {"gold": [(probe, probes), (cut, nets)], "gate": [(cut, nets)]}, harness, "dprove")]
 
-    for step, (title, changes, harness, depth) in enumerate(steps):
+    # A lemma on both tiles is proved by induction, after the cut nets and with both tiles reading them.
+    # A harness that also holds an invariant proves it on the reference tile alone first, and the lemma
+    # may then assume it. The nets that the lemma settles are then read from one input for the outputs,
+    # or the lemma compares the outputs itself.
+    if "lemma" in mutant:
+        harness = HERE / mutant["lemma"]
+        gate_probes = mutant.get("gate_probe", [])
+        settled = mutant.get("lemma_cut", [])
+        unprobed = [net for net in settled if net not in probes or net not in gate_probes]
+        if unprobed:
+            raise RuntimeError(f"the lemma does not probe {', '.join(unprobed)} on both tiles")
+        unread = [] if settled else unread_outputs(gold, harness)
+        if unread:
+            raise RuntimeError(f"{harness.name} does not compare {', '.join(unread)}")
+        steps = steps[:1] if nets else []
+        if re.search(r"^module equiv_invariant\b", harness.read_text(), re.MULTILINE):
+            steps.insert(0, ("invariant", {"gold": [(probe, probes)]}, harness, "induction"))
+        steps.append(("lemma", {"gold": [(cut, nets), (probe, probes)], "gate": [(cut, nets), (probe, gate_probes)]},
+                      harness, "lemma"))
+        if settled:
+            steps.append(("outputs", {"gold": [(cut, nets + settled)], "gate": [(cut, nets + settled)]}, plain,
+                          "dprove"))
+
+    # A recorded difference is replayed from the fixed stimulus of its trace harness
+    if "trace" in mutant:
+        harness = HERE / mutant["trace"]
+        unread = unread_outputs(gold, harness)
+        if unread:
+            raise RuntimeError(f"{harness.name} does not compare {', '.join(unread)}")
+        steps = [("trace", {"gold": [], "gate": []}, harness, "replay")]
+
+    for step, (title, changes, harness, engine) in enumerate(steps):
         designs = {name: (gold if name == "gold" else gate, edits) for name, edits in changes.items()}
-        verdict, reason = compare(designs, harness, depth, work / f"step{step}", seconds)
+        verdict, reason = compare(designs, harness, engine, mutant.get("depth"), work / f"step{step}", seconds)
         say(f"mutant {mutant['number']}: {title} {verdict}, {reason}")
         if verdict != "proved":
             return verdict, f"{title}: {reason}"
     return "proved", "every step proved"
 
 
-def compare(designs, harness, depth, work, seconds):
+def unread_outputs(gold, harness):
+    outputs = [port for port, value in gold["modules"]["gold"]["ports"].items() if value["direction"] == "output"]
+    return [port for port in outputs if not re.search(rf"\.{port}\b", harness.read_text())]
+
+
+def compare(designs, harness, engine, depth, work, seconds):
     work.mkdir(parents=True, exist_ok=True)
     for name, (design, edits) in designs.items():
         design = json.loads(json.dumps(design))
@@ -241,7 +280,10 @@ def compare(designs, harness, depth, work, seconds):
     reads = "".join(f"read_json {work / (name + '.json')}\n" for name in designs)
     if harness == HERE / "harness.sv":
         reads += "miter -equiv -flatten gold gate miter\n"
-    top = "equiv_invariant" if depth else "equiv_harness"
+    else:
+        reads += f"read_verilog -sv {HERE / 'reset.sv'}\n"
+    top = {"dprove": "equiv_harness", "induction": "equiv_invariant", "lemma": "equiv_lemma",
+           "replay": "equiv_trace"}[engine]
     script = work / "miter.ys"
     script.write_text(
         reads +
@@ -265,7 +307,9 @@ def compare(designs, harness, depth, work, seconds):
     if run(["yosys", "-q", "-s", str(script)], work / "miter.log") != 0:
         raise RuntimeError(f"Yosys could not build the miter, see {work / 'miter.log'}")
 
-    if depth:
+    if engine == "replay":
+        return replay(work, depth, seconds)
+    if engine in ("induction", "lemma"):
         return induction(work, depth, seconds)
 
     # Merge the equal signals, then prove the rest by induction, interpolation and pdr
@@ -285,16 +329,29 @@ def compare(designs, harness, depth, work, seconds):
     return "undecided", "dprove gave no verdict"
 
 
-def abc(work, name, engine, seconds):
-    """Merge the equal signals, then run the engine."""
+def abc(work, name, engine, seconds, merge=True):
+    """Run the engine, after merging the equal signals unless told not to."""
     log = work / f"{name}.log"
-    status = run(["yosys-abc", "-c", f"read_aiger {work / 'equiv.aig'}; print_stats; &get; &scorr -C 1000; &put; "
-                                     f"print_stats; {engine}"], log, seconds)
+    first = "&get; &scorr -C 1000; &put; print_stats; " if merge else ""
+    status = run(["yosys-abc", "-c", f"read_aiger {work / 'equiv.aig'}; print_stats; {first}{engine}"], log, seconds)
     if status is None:
         return f"ABC did not end within {seconds} s", ""
     if status != 0:
         return f"ABC stopped with status {status}", ""
     return None, log.read_text()
+
+
+def replay(work, depth, seconds):
+    """Run the trace harness's fixed stimulus with bmc3 and report the first cycle in which the tiles differ."""
+    status, text = abc(work, "trace", f"bmc3 -F {depth} -T {seconds}", seconds + 300, merge=False)
+    if status:
+        return "undecided", status
+    found = re.search(r"was asserted in frame (\d+)", text)
+    if found:
+        return "differs", f"the trace sets the tiles apart in cycle {found.group(1)}"
+    if f"No output asserted in {depth} frames" in text:
+        return "equal", f"the trace leaves the tiles equal for {depth} cycles"
+    return "undecided", f"bmc3 did not reach {depth} cycles"
 
 
 def induction(work, depth, seconds):
@@ -344,22 +401,37 @@ def main():
         return 1
     say(f"{gates} clock gates turned into flop enables")
 
-    # Prove each mutant
+    # Prove each mutant, or replay the difference recorded for it
     failed = []
+    counts = {"proved equivalent": 0, "equal where the interface defines egr_data": 0, "differ as recorded": 0}
     for mutant in chosen:
         say(f"mutant {mutant['number']}: {mutant['change']}")
         try:
             verdict, reason = prove(mutant, gold, files, work / f"mutant{mutant['number']}", args.seconds)
         except RuntimeError as error:
             verdict, reason = "undecided", str(error)
-        say(f"mutant {mutant['number']}: {verdict}, {reason}")
-        if verdict != "proved":
+        # Accept a difference only from a trace, which compares every output
+        expected = mutant.get("expect", "proved")
+        if expected not in ("proved", "differs") or (expected == "differs") != ("trace" in mutant):
+            verdict, reason = "undecided", f"the table expects '{expected}', which the check cannot confirm"
+        if verdict != expected:
+            say(f"mutant {mutant['number']}: {verdict}, {reason}, but the table expects {expected}")
             failed.append(str(mutant["number"]))
+        elif verdict == "differs":
+            say(f"mutant {mutant['number']}: differs as recorded, {reason}")
+            counts["differ as recorded"] += 1
+        elif mutant.get("egr_data") == "defined":
+            say(f"mutant {mutant['number']}: equal where the interface defines egr_data, {reason}")
+            counts["equal where the interface defines egr_data"] += 1
+        else:
+            say(f"mutant {mutant['number']}: proved equivalent, {reason}")
+            counts["proved equivalent"] += 1
 
+    summary = ", ".join(f"{count} {text}" for text, count in counts.items() if count)
     if failed:
-        say(f"FAIL mutants {', '.join(failed)} not proved equivalent")
+        say(f"FAIL mutants {', '.join(failed)} not as the table expects ({summary or 'none as expected'})")
         return 1
-    say(f"PASS {len(chosen)} mutants proved equivalent")
+    say(f"PASS {len(chosen)} mutants as the table expects: {summary}")
     return 0
 
 
