@@ -65,7 +65,8 @@
       "+test=compute_reset",
       "+test=fabric_reset",
       "+test=bridge_reset",
-      "+test=both_resets +seed=3"
+      "+test=both_resets +seed=3",
+      "+test=queue_wrap"
     ]
   },
   "spec": "doc/spec.rst",

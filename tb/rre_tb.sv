@@ -57,6 +57,7 @@ module rre_tb;
   localparam int GRANT_RANDOM = 1;
   localparam int GRANT_NONE = 2;
   localparam int GRANT_TRICKLE = 3;
+  localparam int GRANT_COUNTED = 4;
 
   // Operand mixes
   localparam int PROFILE_WORKLOAD = 0;
@@ -427,6 +428,7 @@ module rre_tb;
   // Egress receiver model
   int   grant_mode = GRANT_ALWAYS;
   int   grant_percent = 40;
+  int   grant_budget = 0;
   int   unused_credits;
   logic grant = 1'b0;
 
@@ -448,9 +450,24 @@ module rre_tb;
       GRANT_ALWAYS: grant <= 1'b1;
       GRANT_RANDOM: grant <= cycle % 256 >= 48 && chance(grant_percent);
       GRANT_TRICKLE: grant <= cycle % 24 == 0 && unused_credits == 0;
+      GRANT_COUNTED: begin
+        grant <= grant_budget > 0;
+        if (grant_budget > 0) grant_budget <= grant_budget - 1;
+      end
       default: grant <= 1'b0;
     endcase
   end
+
+  // Grant an exact number of egress credits, one a cycle
+  task automatic grant_credits(input int count);
+    int waited = 0;
+    while (grant_budget > 0 && waited < DRAIN_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (grant_budget > 0) fail("earlier egress credits were never granted");
+    grant_budget = count;
+  endtask
 
   // AHB-Lite master model
   rre_tb_ahb ahb (
@@ -2015,6 +2032,97 @@ module rre_tb;
     note($sformatf("both_resets: %0d results exact", results_received));
   endtask
 
+  // Full link queues at every read offset
+  localparam int WRAP_FLITS = CREDITS;
+
+  // Draw a flit whose every lane differs from the same lane of the earlier ones
+  function automatic logic [RESULT_BITS-1:0] distinct_flit(input logic [RESULT_BITS-1:0] earlier [$]);
+    logic [RESULT_BITS-1:0] data;
+    logic                   clash;
+    do begin
+      data = random_flit(PROFILE_WORKLOAD);
+      clash = 1'b0;
+      foreach (earlier[index]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (data[32 * lane +: 32] == earlier[index][32 * lane +: 32]) clash = 1'b1;
+        end
+      end
+    end while (clash);
+    return data;
+  endfunction
+
+  task automatic wait_link_credits(input int link);
+    int waited = 0;
+    while (credits[link] != CREDITS && waited < DRAIN_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (credits[link] != CREDITS) fail($sformatf("link %0d router holds %0d credits, expected %0d", link, credits[link], CREDITS));
+  endtask
+
+  task automatic test_queue_wrap();
+    Reduction               reduction [SLOTS];
+    Reduction               single;
+    logic [RESULT_BITS-1:0] burst [$];
+    int                     read_offset [LINKS];
+    int                     slot;
+    int                     results_before;
+
+    // Keep every egress credit back from reset, so that the stall is high
+    grant_mode = GRANT_COUNTED;
+    power_on(1'b0);
+    for (slot = 0; slot < SLOTS; slot++) set_expect(slot, 1);
+    for (int link = 0; link < LINKS; link++) read_offset[link] = 0;
+
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("queue_wrap: link %0d, a full queue at read offsets 0 to %0d", link, CREDITS - 1));
+      for (int offset = 0; offset < CREDITS; offset++) begin
+
+        // Move the read pointer with single-flit reductions
+        while (read_offset[link] != offset) begin
+          grant_credits(1);
+          single = open_reduction(offset % SLOTS, 1'b0);
+          send(single, link, offset % SLOTS, 7, 1'b1, random_flit(PROFILE_WORKLOAD));
+          wait_result(single);
+          read_offset[link] = (read_offset[link] + 1) % CREDITS;
+        end
+
+        // Check that the engine is left with no egress credit
+        wait_link_credits(link);
+        wait_clk(2);
+        if (unused_credits != 0) fail($sformatf("engine still holds %0d egress credits", unused_credits));
+        read_expect(STATUS, STATUS_STALL, STATUS_STALL);
+
+        // Fill the queue, the first flit completing its slot alone
+        burst.delete();
+        for (int index = 0; index < WRAP_FLITS; index++) burst.push_back(distinct_flit(burst));
+        for (int index = 0; index < SLOTS; index++) reduction[index] = open_reduction((offset + index) % SLOTS, 1'b0);
+        send(reduction[0], link, reduction[0].slot, 0, 1'b1, burst[0]);
+        send(reduction[1], link, reduction[1].slot, 1, 1'b0, burst[1]);
+        send(reduction[1], link, reduction[1].slot, 1, 1'b1, burst[2]);
+        send(reduction[2], link, reduction[2].slot, 2, 1'b0, burst[3]);
+        send(reduction[2], link, reduction[2].slot, 2, 1'b1, burst[4]);
+        send(reduction[3], link, reduction[3].slot, 3, 1'b0, burst[5]);
+        send(reduction[3], link, reduction[3].slot, 3, 1'b0, burst[6]);
+        send(reduction[3], link, reduction[3].slot, 3, 1'b1, burst[7]);
+
+        // Hold the full queue under the stall
+        results_before = results_received;
+        while (queued(link) > 0) @(posedge clk);
+        wait_clk(4 + random_below(4));
+        if (credits[link] != 0) fail($sformatf("link %0d router got a credit back while the engine stalls", link));
+        if (results_received != results_before) fail("a result left while the engine held no egress credit");
+
+        // Release the results
+        grant_credits(SLOTS);
+        for (int index = 0; index < SLOTS; index++) wait_result(reduction[index]);
+        read_offset[link] = (read_offset[link] + WRAP_FLITS) % CREDITS;
+      end
+    end
+    wait_drained();
+    note($sformatf("queue_wrap: %0d results exact", results_received));
+  endtask
+
   // Run selection
   initial begin
     string  test;
@@ -2038,6 +2146,7 @@ module rre_tb;
       "fabric_reset": test_fabric_reset();
       "bridge_reset": test_bridge_reset();
       "both_resets": test_both_resets();
+      "queue_wrap": test_queue_wrap();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
