@@ -310,20 +310,19 @@ project's constraints, and fails on a warning or on a difference of more than
 Open misses
 -----------
 
-The tile is signed off (run 010).
-The top's sign-off failed in run 010 on one scan net 4.8 ps over the slew
-limit at SS, which a later commit mends (run 011 gives SIGNOFF PASS on the
-top rebuilt from its ECO stage), and on two stale pending rows.
-No single clean ``make signoff`` has yet given SIGNOFF PASS at both levels
-with the project's own checks passing, so the block is not signed off.
+Both levels are signed off: one clean ``make signoff`` at commit c48c030
+(run 012) gave SIGNOFF PASS for the tile and the top.
 The misses below stand in ``signoff/pending`` until they are mended.
 
-One mutant at the top, the round stage's enable with ``normal_valid`` stuck
-at 1, is neither caught by the testbench nor proved equivalent.
-It differs only on ``egr_data`` while ``egr_valid`` is low, which the
-interface leaves undefined, so you must not use ``egr_data`` while
-``egr_valid`` is low.
+The project's own checks have each passed on run 012's build, but the
+four-state run of the whole RTL needed a longer time limit than the run
+gave it, so no single make has yet passed everything.
 
-The four-state simulation of the whole RTL does not compile in Icarus within
-30 minutes; the runs of the tile's RTL, of the top's RTL with the tile's
-netlist and of both final netlists pass.
+Mutant 95 of the tile's draw, the leading-one stage's enable without its
+reset, survives the testbench.
+It changes ``egr_data`` only from a compute reset to the first result, and is
+proved equal on every output wherever ``egr_data`` is defined, so you must not
+use ``egr_data`` while ``egr_valid`` is low.
+
+Mutant 90 of the tile's draw, ``sum_valid`` inverted where the sum stage's
+enable reads it, survives the testbench and is not yet proved equivalent.

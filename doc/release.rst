@@ -7,8 +7,80 @@ abstract, its constraints and the views of the tile.
 How you place, clock, supply and test the block is in *Taffrail-RRE
 integration notes*.
 
-Every figure below comes from the release run, run 010, unless it names
-another run.
+Each release below takes its figures from its own release run, unless a
+row names another run.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c48c030.
+Its release run, run 012, was one ``make signoff`` from a clean checkout of
+that commit on an empty ``build/``, at 8 threads, beside the locked limits.
+
+=========================  ==============================
+Level                      Verdict of the release run
+=========================  ==============================
+``rre_tile``               SIGNOFF PASS (27 passed)
+``rre_top``                SIGNOFF PASS (29 passed)
+own checks                 fail (check-xprop, whole RTL)
+=========================  ==============================
+
+Both levels are signed off, with the lock check passing at each.
+The own checks failed only on the four-state run of the whole RTL, which
+stopped at its limit of 120 minutes; commit 3cbece8 gives it 180 minutes,
+and at that commit the check passed on run 012's build in 132 minutes.
+Commits after c48c030 change only the project's own checks, the mutants'
+equivalence proofs, the records and the testbench, which gained
+``test=queue_wrap``; the design, the flow, the constraints and the sign-off
+configuration are those of the release.
+``make handoff`` wrote its 24 views from the clean checkout of commit c48c030
+on run 012's build, with a clean manifest, and every constraint file matched
+the project's constraints within 1 ps.
+``make check-netlist-bench`` passed on run 012's two final netlists together:
+64.000 operands a cycle and a result latency of 13 cycles.
+
+===========================================  ===========  =============================
+Figure                                       Limit        Value
+===========================================  ===========  =============================
+tile setup slack, func and shift             0            +19.9 ps
+tile hold slack, FF                          0            +4.3 ps
+tile clock skew                              60 ps        41.0 ps
+top setup slack, func and shift              0            +53.3 ps
+top hold slack, FF, func / shift             0            +5.8 / +5.6 ps
+top slew, SS                                 320 ps       met
+clock insertion, SS (check-skew)             595 ps       583.8 ps
+array clock skew, SS / TT / FF (check-skew)  100 ps       78.6 / 66.9 / 63.8 ps
+static IR drop, tile                         0.5%         0.37%
+static IR drop, top, VDD / VSS               2.5%         2.17% / 2.16%
+flat hold across both levels, SS / FF        0            +19.2 / +5.1 ps
+flat stall path into tile 15, SS             0            +340.7 ps
+die area                                     189,972 um2  183,101 um2
+power on the workload, TT                                 218.1 mW (210.4 mW the tiles)
+===========================================  ===========  =============================
+
+Pending in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 46 8
+
+   * - Miss
+     - Figure
+     - Cause
+     - Run
+   * - one make signoff passing everything
+     - the own checks failed on one compile limit
+     - Icarus elaborates the 16 tiles' generate blocks in time that grows with the square of the tile count (135 minutes); the limit rose to 180 minutes after the run, and a clean run at that commit has not run
+     - 012
+   * - mutant 95 of the tile's draw
+     - survives the bench
+     - the leading-one stage's enable without its reset changes ``egr_data`` only from a compute reset to the first result, which the interface leaves undefined; proved equal wherever ``egr_data`` is defined
+     - 012
+   * - mutant 90 of the tile's draw
+     - survives the bench, not proved
+     - ``sum_valid`` inverted where the sum stage's enable reads it; the sum register differs from cycle 22, and ``dprove`` on the whole miter did not end within 900 s (a trial at 300 s of dprove)
+     - 012
 
 Release 1.0
 -----------
@@ -33,7 +105,8 @@ The own checks failed only on the four-state run of the whole RTL.
 Commit 46ad87f, after the release, gives the top's shift-mode ECO a 10% slew
 margin and drops the stale rows; run 011 reran the top's ECO stage with it
 on run 010's build, and that top's whole sign-off gave SIGNOFF PASS.
-The next release run is due at that commit.
+Run 012, the release run of release 1.1 at commit c48c030, is the clean
+run at that design.
 The workload at 64 operands a cycle and the backpressure tests passed on the
 RTL, on each level's final netlist in the sign-off command, and on both final
 netlists of run 010 together by ``make check-netlist-bench``.
@@ -132,9 +205,10 @@ Variable           Default              Use
 ``HANDOFF_TILE``   ``build/rre_tile``   where the tile's final views are read
 =================  ===================  ===============================================
 
-On the release run's build, from the clean checkout of commit 106bcef, the
-target wrote its 24 views with the manifest, and every constraint file
-matched the project's constraints within 1 ps.
+On the release runs' builds, from the clean checkouts of commits 106bcef
+(run 010) and c48c030 (run 012), the target wrote its 24 views with the
+manifest, and every constraint file matched the project's constraints
+within 1 ps.
 
 The top's Liberty model leaves out the 5% derates in its setup and hold
 arcs (see *Taffrail-RRE integration notes*, section What the abstracts

@@ -69,3 +69,33 @@ run,commit,level,stage,threads,wall_s,peak_gb
 011,46ad87f,rre_top,6_eco_shift,8,1085,9.06
 011,46ad87f,rre_top,final,8,204,2.67
 011,46ad87f,rre_top,gds,8,13,0.72
+012,c48c030,rre_tile,1_synth,8,37,0.40
+012,c48c030,rre_tile,2_floorplan,8,6,0.37
+012,c48c030,rre_tile,3_pdn,8,21,0.56
+012,c48c030,rre_tile,4_1_gpl,8,63,0.59
+012,c48c030,rre_tile,4_place,8,35,0.89
+012,c48c030,rre_tile,5_cts,8,485,0.99
+012,c48c030,rre_tile,6_1_grt,8,233,1.78
+012,c48c030,rre_tile,6_route,8,484,6.15
+012,c48c030,rre_tile,6_route_extract,8,10,0.24
+012,c48c030,rre_tile,6_eco,8,323,6.75
+012,c48c030,rre_tile,final,8,72,1.87
+012,c48c030,rre_tile,gds,8,5,0.51
+012,c48c030,rre_tile,abstract_lef,8,2,0.30
+012,c48c030,rre_tile,abstract_ss,8,43,0.70
+012,c48c030,rre_tile,abstract_tt,8,46,0.70
+012,c48c030,rre_tile,abstract_ff,8,47,0.70
+012,c48c030,rre_top,1_synth,8,26,3.48
+012,c48c030,rre_top,2_floorplan,8,5,0.33
+012,c48c030,rre_top,3_pdn,8,103,2.18
+012,c48c030,rre_top,4_1_gpl,8,62,0.56
+012,c48c030,rre_top,4_place,8,126,2.39
+012,c48c030,rre_top,5_cts,8,250,1.07
+012,c48c030,rre_top,6_1_grt,8,1803,3.89
+012,c48c030,rre_top,6_route,8,969,7.82
+012,c48c030,rre_top,6_route_extract,8,9,0.33
+012,c48c030,rre_top,6_eco,8,619,8.93
+012,c48c030,rre_top,6_eco_extract,8,12,0.32
+012,c48c030,rre_top,6_eco_shift,8,930,9.07
+012,c48c030,rre_top,final,8,136,2.67
+012,c48c030,rre_top,gds,8,10,0.72

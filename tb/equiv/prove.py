@@ -257,7 +257,7 @@ def prove(mutant, gold, files, work, seconds):
     for step, (title, changes, harness, engine) in enumerate(steps):
         designs = {name: (gold if name == "gold" else gate, edits) for name, edits in changes.items()}
         verdict, reason = compare(designs, harness, engine, mutant.get("depth"), work / f"step{step}", seconds)
-        say(f"mutant {mutant['number']}: {title} {verdict}, {reason}")
+        say(f"mutant {name(mutant)}: {title} {verdict}, {reason}")
         if verdict != "proved":
             return verdict, f"{title}: {reason}"
     return "proved", "every step proved"
@@ -374,6 +374,11 @@ def induction(work, depth, seconds):
     return "proved", f"no failure in {depth} cycles from reset, and {found.group(1)}-step induction holds"
 
 
+def name(mutant):
+    """Mutant number, with its draw where two draws share the number."""
+    return f"{mutant['number']} of the {mutant['draw']} draw" if "draw" in mutant else str(mutant["number"])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/equiv", help="scratch folder")
@@ -405,9 +410,9 @@ def main():
     failed = []
     counts = {"proved equivalent": 0, "equal where the interface defines egr_data": 0, "differ as recorded": 0}
     for mutant in chosen:
-        say(f"mutant {mutant['number']}: {mutant['change']}")
+        say(f"mutant {name(mutant)}: {mutant['change']}")
         try:
-            verdict, reason = prove(mutant, gold, files, work / f"mutant{mutant['number']}", args.seconds)
+            verdict, reason = prove(mutant, gold, files, work / f"mutant{mutant['number']}{mutant.get('draw', '')}", args.seconds)
         except RuntimeError as error:
             verdict, reason = "undecided", str(error)
         # Accept a difference only from a trace, which compares every output
@@ -415,16 +420,16 @@ def main():
         if expected not in ("proved", "differs") or (expected == "differs") != ("trace" in mutant):
             verdict, reason = "undecided", f"the table expects '{expected}', which the check cannot confirm"
         if verdict != expected:
-            say(f"mutant {mutant['number']}: {verdict}, {reason}, but the table expects {expected}")
+            say(f"mutant {name(mutant)}: {verdict}, {reason}, but the table expects {expected}")
             failed.append(str(mutant["number"]))
         elif verdict == "differs":
-            say(f"mutant {mutant['number']}: differs as recorded, {reason}")
+            say(f"mutant {name(mutant)}: differs as recorded, {reason}")
             counts["differ as recorded"] += 1
         elif mutant.get("egr_data") == "defined":
-            say(f"mutant {mutant['number']}: equal where the interface defines egr_data, {reason}")
+            say(f"mutant {name(mutant)}: equal where the interface defines egr_data, {reason}")
             counts["equal where the interface defines egr_data"] += 1
         else:
-            say(f"mutant {mutant['number']}: proved equivalent, {reason}")
+            say(f"mutant {name(mutant)}: proved equivalent, {reason}")
             counts["proved equivalent"] += 1
 
     summary = ", ".join(f"{count} {text}" for text, count in counts.items() if count)

@@ -9,20 +9,21 @@ exact and the rounded result does not depend on arrival order.
 The engine is a row of 16 hardened lane tiles (`rre_tile`) with the top's own
 logic (`rre_top`) in a strip at the west end, built in ASAP7 at 850 MHz.
 
-![Routed top level of release 1.0: the strip at the west end and 16 tiles](doc/images/rre_top_final.png)
+![Routed top level of run 012: the strip at the west end and 16 tiles](doc/images/rre_top_final.png)
 
-This is release 1.0 (`doc/release.rst`), commit 106bcef, and every figure
-below comes from its release run, run 010: one `make signoff` from a clean
-checkout on an empty `build/`, which took 186.5 minutes.
-In that run the tile gave **SIGNOFF PASS**; the top gave **SIGNOFF FAIL** on
-one scan net 4.8 ps over the slew limit and on two pending rows of IR drop
-that the run itself had closed; and the own checks failed on the four-state
-run of the whole RTL.
-**The design is therefore not signed off.**
-Commit 46ad87f mends the slew miss and drops the stale rows; run 011 reran
-the top's ECO stage with it on run 010's build, and its top sign-off gives
-**SIGNOFF PASS** (see Status).
-No clean `make signoff` has yet run at that commit.
+This is release 1.1 (`doc/release.rst`), commit c48c030, and every figure
+below comes from its release run, run 012: one `make signoff` from a clean
+checkout on an empty `build/`, beside the locked limits.
+In that run both levels gave **SIGNOFF PASS** (the tile 27 checks passed, the
+top 29), and the lock check passed at both.
+The project's own checks passed in that run except the four-state run of
+the whole RTL, which stopped at its limit of 120 minutes; with the 180
+minutes of commit 3cbece8 it passed on run 012's build in 132 minutes.
+Every own check has therefore passed on this design, though not yet inside
+one `make signoff`.
+Later commits change only the project's own checks, the mutants' proofs,
+the records and the testbench (a new test, `test=queue_wrap`), not the
+design, the flow or the sign-off configuration.
 
 The RTL is frozen at commit fa16e0e.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -30,35 +31,35 @@ named in its commit.
 
 ## Targets and results
 
-Every figure comes from run 010, the release run at commit 106bcef, unless
+Every figure comes from run 012, the release run at commit c48c030, unless
 the last column names another run.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, from the
 sign-off command's whole runs.
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +53.8 ps | 010 |
-| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +6.1 ps (func) and +6.0 ps (shift) at FF | 010 |
-| Slew, every pin | 320 ps at SS | tile met; top 324.8 ps on one scan net (`wire12769`) | 010 (met in run 011) |
-| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 010 |
-| Throughput | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.0 on both final netlists together | 010, bench test=workload; check-netlist-bench on run 010's netlists |
-| Latency, last contribution to result | 14 cycles at most | 13 | 010, bench test=workload |
-| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 010 |
-| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 18,386 routed | 010 |
+| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +53.3 ps | 012 |
+| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +5.8 ps (func) and +5.6 ps (shift) at FF | 012 |
+| Slew, every pin | 320 ps at SS | met at both levels | 012 |
+| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 012 |
+| Throughput | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 012, bench test=workload; check-netlist-bench on run 012's netlists |
+| Latency, last contribution to result | 14 cycles at most | 13 | 012, bench test=workload |
+| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 012 |
+| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 18,383 routed | 012 |
 | Slots per lane | 2 to 5, nearest 28,000 cells | 4 | 001 |
-| Tile utilization | 58% | 58.4% | 010 check-utilization |
-| Channels between tiles | 12 um at most | 9.9 um | 010 check-utilization |
-| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 010 goals |
-| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 010 goals |
-| Clock insertion, `clk` pin to any register | 595 ps at SS | 584.1 ps (tile's mean 180.5 ps) | 010 check-skew |
-| Clock skew, array / inside the tile | 100 ps / 60 ps | array 78.6 / 66.9 / 63.9 ps at SS / TT / FF; tile 41.0 ps | 010 check-skew, tile sign-off |
-| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.17% on VDD, 2.16% on VSS | 010 |
-| SLVT share | 25% of cells at most | 1.74% | 010 check-slvt |
-| Line and branch coverage | 90% | 100% / 100% at both levels | 010 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; tile 100% / 75% | 010 |
-| Stall path, flat across both levels | positive slack | +341.2 ps into tile 15 at SS | 010 check-flat |
-| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 010 check-flat |
-| Power on the workload (TT) | none | tile 13.1 mW; top 218.1 mW (210.4 mW the tiles) | 010 |
+| Tile utilization | 58% | 58.4% | 012 check-utilization |
+| Channels between tiles | 12 um at most | 9.9 um | 012 check-utilization |
+| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 012 goals |
+| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 012 goals |
+| Clock insertion, `clk` pin to any register | 595 ps at SS | 583.8 ps (tile's mean 180.5 ps) | 012 check-skew |
+| Clock skew, array / inside the tile | 100 ps / 60 ps | array 78.6 / 66.9 / 63.8 ps at SS / TT / FF; tile 41.0 ps | 012 check-skew, tile sign-off |
+| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.17% on VDD, 2.16% on VSS | 012 |
+| SLVT share | 25% of cells at most | 1.74% | 012 check-slvt |
+| Line and branch coverage | 90% | 100% / 100% at both levels | 012 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; tile 100% / 75% | 012 |
+| Stall path, flat across both levels | positive slack | +340.7 ps into tile 15 at SS | 012 check-flat |
+| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 012 check-flat |
+| Power on the workload (TT) | none | tile 13.1 mW; top 218.1 mW (210.4 mW the tiles) | 012 |
 
 ## Status
 
@@ -82,33 +83,48 @@ Closed:
   GDS, and the tile's abstracts written one corner a session at the top's
   clock slew with derated check arcs.
 - `make signoff` as one command from a clean checkout, its three parts side
-  by side (run 010).
-- The tile's whole sign-off (SIGNOFF PASS, run 010).
-- The top's static IR drop, clock, ports, hold in both modes and DRC, and
-  flat hold across both levels (run 010).
+  by side (run 012, 234.2 minutes, most of it the four-state compile).
+- The sign-off of both levels: **SIGNOFF PASS** for `rre_tile` and `rre_top`
+  from one clean `make signoff` at commit c48c030 (run 012), with the lock
+  check passing at both.
+- Scan, flat timing, clock skew, utilization and the SLVT share (run 012).
 - `make handoff`, which writes the views for the chip team with a manifest
-  (run on run 010's build from the clean checkout of commit 106bcef).
+  (run on run 012's build from the clean checkout of commit c48c030).
 - The workload at 64 operands a cycle and bit-exact results under random
   egress backpressure on the RTL and on the final netlists: the sign-off
   command runs both tests on each level's final netlist (the other level as
   RTL), and `make check-netlist-bench` on the top's and the tile's final
-  netlists of run 010 together (written after the run, not part of
-  `make signoff`).
+  netlists of run 012 together (run after the make, not part of it).
+- The equivalence proofs of the mutant survivors (`make check-mutants-equiv`,
+  at commit 821c7bc): mutants 1, 90 and 103 of the top's draw, and 105 and
+  109 of the tile's, are proved equivalent; mutant 95 of the tile's draw is
+  proved equal wherever the interface defines `egr_data`, and the check
+  replays a trace that sets mutant 92 apart.
+- The bench's `test=queue_wrap`, which catches mutant 92 of the tile's draw
+  (commit 2aebd8a).
 
-Open (see `signoff/pending` and the record of runs 010 and 011):
+Open (see `signoff/pending` and the record of run 012):
 
-- The top's slew: one scan net reached 324.8 ps at SS against 320 ps in run
-  010. Commit 46ad87f gives the shift-mode ECO a 10% margin; run 011 reran
-  the top's ECO stage and all after it on run 010's build and left no slew
-  or capacitance violator, and its whole top sign-off gives **SIGNOFF PASS**.
-  A clean release run at that commit has not run.
-- The four-state run of the whole RTL does not compile in Icarus within 30
-  minutes; the runs of the tile's RTL, of the top's RTL with the tile's
-  netlist and of both netlists pass.
-- One mutant at the top (the round stage's enable with `normal_valid` stuck
-  at 1) is neither killed nor proved equivalent; mutants 90 and 103 are
-  proved equivalent by `make check-mutants-equiv`, under compute resets of at
-  least 16 cycles and `scan_en` low.
+- One clean `make signoff` that passes everything at one commit: run 012
+  at c48c030 failed only on the four-state compile limit, which commit
+  3cbece8 raised; a clean run at that commit or later (about four hours) has
+  not run.
+- Mutant 95 of the tile's draw (the leading-one stage's enable without its
+  reset) survives: it changes `egr_data` only from a compute reset to the
+  first result, where the interface leaves `egr_data` undefined, so no test
+  written from the interface can catch it. `make check-mutants-equiv` finds
+  the difference and proves every output equal wherever `egr_data` is
+  defined.
+- Mutant 90 of the tile's draw (`sum_valid` inverted where the sum stage's
+  enable reads it) is neither caught nor proved: its sum register differs
+  from the design's from cycle 22, so the cut that proves the top's mutant
+  90 does not serve, and `dprove` on the whole miter did not end within
+  900 s (a trial with `--seconds 300`), so the check fails on it; at its
+  default of 600 s it has not run.
+- The bench's `test=queue_wrap` has passed in the sign-off command's bench,
+  coverage and gate-level simulation at both levels on run 012's netlists,
+  and in the tile's mutation run; the top's mutation run and a whole
+  sign-off with it have not run.
 
 Known weaknesses, not yet mended:
 
@@ -118,10 +134,24 @@ Known weaknesses, not yet mended:
   `read_pointer`, about 30 gates) depends on where global placement leaves
   its cone; it missed by 94.5 ps after the tree and closed only when the
   setup repair of global route made its cells SLVT.
-- The margin straps' stacks cost the top's clock 20 ps of insertion and
-  13 ps of array skew at SS, and doubled the hold buffers of global route
-  (4,970 against 2,391 in run 009); why the tree's routes grew was not
-  traced.
+- The top's tree stage (`5_cts.odb`) did not repeat byte for byte at 8
+  threads between runs 010 and 012 from the same inputs, so run 012's
+  routes and slack differ slightly from run 011's, which kept run 010's tree
+  (setup +53.3 against +53.9 ps); the cause was not traced.
+- The grid change of commit 41d6621 cost the top's clock 20 ps of insertion
+  and 13 ps of array skew at SS, and doubled the hold buffers of global
+  route (4,970 against 2,391 in run 009). A trace on the databases of runs
+  009 and 010 ruled out the margin straps (no clock wire or guide comes near
+  a margin, and removing their shapes left the guides unchanged) and so
+  points, by elimination, to the mesh pitch of 11.88 um: the global router
+  now lays the east legs of the top's tree (`clock_tiles_0_15` over tiles 8
+  and 9, `clock_tiles_8_15`) on M6 rows
+  under M8 straps, where the split-cut stacks leave no legal M6 track, so
+  the detailed router jogs round every stack (V6 cuts on the tree 332 to
+  510), and tiles 8 to 15 get their clock 25 to 31 ps later. Closing M6 under
+  the straps to the global router took the tree's M6 guides under straps
+  from 947 um to 0 in a trial of the first global route; it was not taken
+  through routing and sign-off.
 - The top's tree keeps the default wire rule, because the global router
   took double-spaced clock nets off M6 and round the tiles through the
   margins (run 008); why was not found.
@@ -160,8 +190,8 @@ and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
 It took 15.0 minutes with the default 14 cores from a clean clone of commit
-41d6621 with an empty HOME (`.ci/run`), and 26.7 minutes with `CI_CORES=6`
-from a clean clone of commit 106bcef beside the release run.
+41d6621 with an empty HOME (`.ci/run`), and 18.4 minutes with `CI_CORES=8`
+from a clean clone of commit f837231 beside other runs.
 
 ## Building
 
