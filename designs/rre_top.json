@@ -77,7 +77,8 @@
       "+test=fabric_reset",
       "+test=bridge_reset",
       "+test=both_resets +seed=3",
-      "+test=queue_wrap"
+      "+test=queue_wrap",
+      "+test=abort_traffic"
     ]
   },
   "spec": "doc/spec.rst",

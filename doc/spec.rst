@@ -847,6 +847,8 @@ Run                      What it checks
 ``test=registers``       AHB-Lite registers and error responses
 ``test=protocol``        broken source rules, ``SLOT_EXPECT`` cases, abort, disarm
                          and arm, and ``irq``
+``test=abort_traffic``   abort of a busy slot while another slot issues in every
+                         cycle, with the aborted result checked bit-exact
 ``test=compute_reset``   a compute reset alone in mid-traffic with no egress credit,
                          and an access in the first cycle after it
 ``test=fabric_reset``    a fabric reset alone at each phase of a read and of a
@@ -855,6 +857,8 @@ Run                      What it checks
 ``test=bridge_reset``    a compute reset during a register read
 ``test=both_resets``     both resets together at their minimum length, from a
                          random state and in each cycle of a bridge transfer
+``test=queue_wrap``      each link's queue filled under the stall after every
+                         read-pointer offset, with distinct data in every lane
 =======================  =========================================================
 
 The workload run prints ``FIGURE operands_per_cycle X``, the operands

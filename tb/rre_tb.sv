@@ -2123,6 +2123,106 @@ module rre_tb;
     note($sformatf("queue_wrap: %0d results exact", results_received));
   endtask
 
+  // Cycles in a row with a flit on every streaming link
+  logic [LINKS-1:0] stream_links = '0;
+  int               stream_run = 0;
+
+  always @(posedge clk) begin
+    if (stream_links != '0 && (ing_valid & stream_links) == stream_links) stream_run <= stream_run + 1;
+    else stream_run <= 0;
+  end
+
+  localparam int ABORT_ROUNDS = 6;
+  localparam int STREAM_FLITS = 64;
+  localparam int ABORT_EXPECT = 8;
+  // A result leaves 13 cycles after the flit that completes it is at the pins, so a stream
+  // flit on every link from 16 cycles before the aborted result keeps a stream beat in
+  // the issue stage in the cycle before the abort issues.
+  localparam int STREAM_BEFORE_RESULT = 16;
+
+  task automatic test_abort_traffic();
+    Reduction               aborted;
+    Reduction               stream;
+    logic [RESULT_BITS-1:0] earlier [$];
+    int                     slot;
+    int                     other;
+    int                     link;
+    int                     phase;
+    int                     run_at_result;
+    int                     waited;
+
+    power_on(1'b0);
+
+    for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      slot = round % SLOTS;
+      other = (slot + 1 + round % (SLOTS - 1)) % SLOTS;
+      link = round % LINKS;
+      phase = 4 + 3 * round + random_below(3);
+      note($sformatf("abort_traffic: round %0d, abort of slot %0d (link %0d) %0d cycles into a stream on slot %0d",
+                     round, slot, link, phase, other));
+
+      // Issue part of a reduction on the slot to abort
+      irq_allowed = 1'b1;
+      set_expect(slot, ABORT_EXPECT);
+      aborted = open_reduction(slot, 1'b1);
+      earlier.delete();
+      for (int index = 0; index < 3; index++) earlier.push_back(distinct_flit(earlier));
+      send(aborted, link, slot, 5, 1'b0, earlier[0]);
+      send(aborted, link, slot, 5, 1'b1, earlier[1]);
+      send(aborted, link, slot, 6, 1'b1, earlier[2]);
+      wait_issued();
+      read_expect(slot_count(slot), {16'h0, 8'(ABORT_EXPECT), 8'h02});
+
+      // Stream another slot on the other three links, one flit a cycle each
+      set_expect(other, LINKS - 1);
+      stream = open_reduction(other, 1'b0);
+      stream_links = '1;
+      stream_links[link] = 1'b0;
+      for (int index = 0; index < STREAM_FLITS; index++) begin
+        for (int source = 0; source < LINKS; source++) begin
+          if (source != link) begin
+            send(stream, source, other, 16 + source, index == STREAM_FLITS - 1, random_flit(PROFILE_WORKLOAD));
+          end
+        end
+      end
+
+      // Abort in mid-stream
+      wait_clk(phase);
+      write_expect(slot_control(slot), CONTROL_ABORT);
+      waited = 0;
+      while (!aborted.done && waited < RESULT_TIMEOUT) begin
+        @(posedge clk);
+        waited++;
+      end
+      run_at_result = stream_run;
+      if (!aborted.done) fail($sformatf("aborted result %0d on slot %0d missing", aborted.tag, slot));
+      if (stream.done) fail($sformatf("stream on slot %0d ended before the aborted result left", other));
+
+      // The abort must have issued between two stream beats
+      if (run_at_result < STREAM_BEFORE_RESULT) begin
+        fail($sformatf("aborted result left after only %0d cycles of unbroken stream, %0d needed",
+                       run_at_result, STREAM_BEFORE_RESULT));
+      end
+      wait_result(stream);
+      stream_links = '0;
+      wait_issued();
+      note($sformatf("abort_traffic: aborted result exact with 3 flits, stream unbroken for %0d cycles before it",
+                     run_at_result));
+
+      // Completion error only, slot left disarmed
+      expect_error_bits(ERROR_COMPLETION, ERROR_ALL);
+      read_expect(STATUS, 32'h0000_0100 << slot, STATUS_DEFINED);
+      write_expect(slot_control(slot), CONTROL_ARM);
+      read_expect(STATUS, 32'h0, STATUS_DEFINED);
+      clear_errors();
+      exact_reduction(slot, 4);
+    end
+
+    wait_drained();
+    read_expect(ERROR, 32'h0);
+    note($sformatf("abort_traffic: %0d results exact", results_received));
+  endtask
+
   // Run selection
   initial begin
     string  test;
@@ -2147,6 +2247,7 @@ module rre_tb;
       "bridge_reset": test_bridge_reset();
       "both_resets": test_both_resets();
       "queue_wrap": test_queue_wrap();
+      "abort_traffic": test_abort_traffic();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -102,6 +102,13 @@ Closed:
   replays a trace that sets mutant 92 apart.
 - The bench's `test=queue_wrap`, which catches mutant 92 of the tile's draw
   (commit 2aebd8a).
+- The bench's `test=abort_traffic`, which aborts a busy slot while another
+  slot issues in every cycle and catches mutant 90 of the tile's draw
+  (`sum_valid` inverted where the sum stage's enable reads it): the tile's
+  mutation run with it caught 30 of the 32 mutants of the main draw (the
+  sign-off command proved the other two equivalent) and 17 of the 20 control
+  mutants, leaving 95, 105 and 109, and the faulty RTL gives a wrong aborted
+  result in the first round.
 
 Open (see `signoff/pending` and the record of run 012):
 
@@ -115,12 +122,6 @@ Open (see `signoff/pending` and the record of run 012):
   written from the interface can catch it. `make check-mutants-equiv` finds
   the difference and proves every output equal wherever `egr_data` is
   defined.
-- Mutant 90 of the tile's draw (`sum_valid` inverted where the sum stage's
-  enable reads it) is neither caught nor proved: its sum register differs
-  from the design's from cycle 22, so the cut that proves the top's mutant
-  90 does not serve, and `dprove` on the whole miter did not end within
-  900 s (a trial with `--seconds 300`), so the check fails on it; at its
-  default of 600 s it has not run.
 - The bench's `test=queue_wrap` has passed in the sign-off command's bench,
   coverage and gate-level simulation at both levels on run 012's netlists,
   and in the tile's mutation run; the top's mutation run and a whole
