@@ -310,19 +310,13 @@ project's constraints, and fails on a warning or on a difference of more than
 Open misses
 -----------
 
-Both levels are signed off: one clean ``make signoff`` at commit c48c030
-(run 012) gave SIGNOFF PASS for the tile and the top.
-The misses below stand in ``signoff/pending`` until they are mended.
-
-The project's own checks have each passed on run 012's build, but the
-four-state run of the whole RTL needed a longer time limit than the run
-gave it, so no single make has yet passed everything.
+Both levels are signed off: one clean ``make signoff`` at commit d35d53d
+(run 013) gave SIGNOFF PASS for the tile and the top, and every one of the
+project's own checks passed in the same make.
+The miss below stands in ``signoff/pending`` until it is mended.
 
 Mutant 95 of the tile's draw, the leading-one stage's enable without its
 reset, survives the testbench.
 It changes ``egr_data`` only from a compute reset to the first result, and is
 proved equal on every output wherever ``egr_data`` is defined, so you must not
 use ``egr_data`` while ``egr_valid`` is low.
-
-Mutant 90 of the tile's draw, ``sum_valid`` inverted where the sum stage's
-enable reads it, survives the testbench and is not yet proved equivalent.

@@ -10,6 +10,77 @@ integration notes*.
 Each release below takes its figures from its own release run, unless a
 row names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit d35d53d.
+Its release run, run 013, was one ``make signoff`` from a clean checkout of
+that commit on an empty ``build/``, at 8 threads, beside the locked limits,
+and took 251.1 minutes.
+
+=========================  ==============================
+Level                      Verdict of the release run
+=========================  ==============================
+``rre_tile``               SIGNOFF PASS (27 passed)
+``rre_top``                SIGNOFF PASS (29 passed)
+own checks                 pass (all six)
+=========================  ==============================
+
+Both levels are signed off, with the lock check passing at each, and every
+own check passed in the same make, the four-state check on the whole RTL
+included.
+The design, the flow and the constraints are those of release 1.1; the tile
+is byte for byte the same, and the top's final netlist too.
+Commits after d35d53d change only the testbench, which gained
+``test=abort_traffic``, the mutants' equivalence table and the records.
+The sign-off command's function checks (bench, coverage, gate-level
+simulation and mutants) passed with the new test at both levels on run 013's
+netlists at commit bb5d82b.
+``make handoff`` wrote its 24 views from the clean checkout of commit d35d53d
+on run 013's build, with a clean manifest, and every constraint file matched
+the project's constraints within 1 ps.
+``make check-netlist-bench`` passed on run 012's two final netlists, which
+equal run 013's: 64.000 operands a cycle and a result latency of 13 cycles.
+
+===========================================  ===========  =============================
+Figure                                       Limit        Value
+===========================================  ===========  =============================
+tile setup slack, func and shift             0            +19.9 ps
+tile hold slack, FF                          0            +4.3 ps
+tile clock skew                              60 ps        41.0 ps
+top setup slack, func and shift              0            +53.9 ps
+top hold slack, FF, func / shift             0            +6.1 / +6.0 ps
+top slew, SS                                 320 ps       met (283.4 ps)
+clock insertion, SS (check-skew)             595 ps       584.1 ps
+array clock skew, SS / TT / FF (check-skew)  100 ps       78.6 / 66.9 / 63.9 ps
+static IR drop, tile                         0.5%         0.37%
+static IR drop, top, VDD / VSS               2.5%         2.17% / 2.16%
+flat hold across both levels, SS / FF        0            +19.2 / +5.1 ps
+flat stall path into tile 15, SS             0            +341.2 ps
+die area                                     189,972 um2  183,101 um2
+power on the workload, TT                                 218.1 mW (210.4 mW the tiles)
+===========================================  ===========  =============================
+
+Pending in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 46 8
+
+   * - Miss
+     - Figure
+     - Cause
+     - Run
+   * - mutant 95 of the tile's draw
+     - survives the bench
+     - the leading-one stage's enable without its reset changes ``egr_data`` only from a compute reset to the first result, which the interface leaves undefined; proved equal wherever ``egr_data`` is defined
+     - 013
+
+The top's mutant 90, listed in release 1.1 as proved equivalent, was proved
+under a wrong reading of the sign-off command's change; it is caught by
+``test=abort_traffic``, as is the tile's mutant 90.
+
 Release 1.1
 -----------
 

@@ -120,6 +120,9 @@ tile (its own draw).
 The two draws number their mutants apart, so the top's 90 (the reset value
 of ``sum_valid`` inverted) is not the tile's 90 (``sum_valid`` inverted where
 the sum stage's enable reads it).
+(Run 013 found this reading of the top's 90 wrong: the sign-off command's
+mutant inverts the next value of ``sum_valid`` in both branches, and the
+proof below covered the reset value alone. See the record of run 013.)
 ``make check-mutants-equiv`` now answers all but the tile's 90.
 The top's 90 and 103 were proved before.
 Mutant 1 had stayed undecided under ``dprove`` for up to 1,500 s, because

@@ -99,3 +99,33 @@ run,commit,level,stage,threads,wall_s,peak_gb
 012,c48c030,rre_top,6_eco_shift,8,930,9.07
 012,c48c030,rre_top,final,8,136,2.67
 012,c48c030,rre_top,gds,8,10,0.72
+013,d35d53d,rre_tile,1_synth,8,35,0.40
+013,d35d53d,rre_tile,2_floorplan,8,5,0.36
+013,d35d53d,rre_tile,3_pdn,8,20,0.56
+013,d35d53d,rre_tile,4_1_gpl,8,57,0.59
+013,d35d53d,rre_tile,4_place,8,32,0.89
+013,d35d53d,rre_tile,5_cts,8,480,1.00
+013,d35d53d,rre_tile,6_1_grt,8,200,1.76
+013,d35d53d,rre_tile,6_route,8,428,6.08
+013,d35d53d,rre_tile,6_route_extract,8,10,0.24
+013,d35d53d,rre_tile,6_eco,8,317,6.59
+013,d35d53d,rre_tile,final,8,77,1.86
+013,d35d53d,rre_tile,gds,8,5,0.51
+013,d35d53d,rre_tile,abstract_lef,8,3,0.30
+013,d35d53d,rre_tile,abstract_ss,8,43,0.70
+013,d35d53d,rre_tile,abstract_tt,8,44,0.70
+013,d35d53d,rre_tile,abstract_ff,8,44,0.70
+013,d35d53d,rre_top,1_synth,8,21,3.48
+013,d35d53d,rre_top,2_floorplan,8,6,0.33
+013,d35d53d,rre_top,3_pdn,8,111,2.18
+013,d35d53d,rre_top,4_1_gpl,8,68,0.56
+013,d35d53d,rre_top,4_place,8,165,2.39
+013,d35d53d,rre_top,5_cts,8,313,1.07
+013,d35d53d,rre_top,6_1_grt,8,1755,3.89
+013,d35d53d,rre_top,6_route,8,918,7.86
+013,d35d53d,rre_top,6_route_extract,8,8,0.33
+013,d35d53d,rre_top,6_eco,8,550,9.02
+013,d35d53d,rre_top,6_eco_extract,8,7,0.32
+013,d35d53d,rre_top,6_eco_shift,8,955,8.99
+013,d35d53d,rre_top,final,8,177,2.67
+013,d35d53d,rre_top,gds,8,10,0.72

@@ -9,21 +9,19 @@ exact and the rounded result does not depend on arrival order.
 The engine is a row of 16 hardened lane tiles (`rre_tile`) with the top's own
 logic (`rre_top`) in a strip at the west end, built in ASAP7 at 850 MHz.
 
-![Routed top level of run 012: the strip at the west end and 16 tiles](doc/images/rre_top_final.png)
+![Routed top level of run 013: the strip at the west end and 16 tiles](doc/images/rre_top_final.png)
 
-This is release 1.1 (`doc/release.rst`), commit c48c030, and every figure
-below comes from its release run, run 012: one `make signoff` from a clean
-checkout on an empty `build/`, beside the locked limits.
+This is release 1.2 (`doc/release.rst`), commit d35d53d, and every figure
+below comes from its release run, run 013: one `make signoff` from a clean
+checkout on an empty `build/`, beside the locked limits, in 251.1
+minutes.
 In that run both levels gave **SIGNOFF PASS** (the tile 27 checks passed, the
-top 29), and the lock check passed at both.
-The project's own checks passed in that run except the four-state run of
-the whole RTL, which stopped at its limit of 120 minutes; with the 180
-minutes of commit 3cbece8 it passed on run 012's build in 132 minutes.
-Every own check has therefore passed on this design, though not yet inside
-one `make signoff`.
-Later commits change only the project's own checks, the mutants' proofs,
-the records and the testbench (a new test, `test=queue_wrap`), not the
-design, the flow or the sign-off configuration.
+top 29), the lock check passed at both, and every one of the project's own
+checks passed.
+Later commits change only the testbench (a new test, `test=abort_traffic`),
+the mutants' equivalence table and the records, not the design, the flow or
+the sign-off configuration; the sign-off command's function checks passed at
+commit bb5d82b on run 013's netlists.
 
 The RTL is frozen at commit fa16e0e.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -31,35 +29,35 @@ named in its commit.
 
 ## Targets and results
 
-Every figure comes from run 012, the release run at commit c48c030, unless
+Every figure comes from run 013, the release run at commit d35d53d, unless
 the last column names another run.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, from the
 sign-off command's whole runs.
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +53.3 ps | 012 |
-| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +5.8 ps (func) and +5.6 ps (shift) at FF | 012 |
-| Slew, every pin | 320 ps at SS | met at both levels | 012 |
-| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 012 |
-| Throughput | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 012, bench test=workload; check-netlist-bench on run 012's netlists |
-| Latency, last contribution to result | 14 cycles at most | 13 | 012, bench test=workload |
-| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 012 |
-| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 18,383 routed | 012 |
+| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +53.9 ps | 013 |
+| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +6.1 ps (func) and +6.0 ps (shift) at FF | 013 |
+| Slew, every pin | 320 ps at SS | met at both levels (top's worst 283.4 ps) | 013 |
+| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 013 |
+| Throughput | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 013, bench test=workload; check-netlist-bench on run 012's netlists, which equal run 013's |
+| Latency, last contribution to result | 14 cycles at most | 13 | 013, bench test=workload |
+| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 013 |
+| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 18,383 routed | 013 |
 | Slots per lane | 2 to 5, nearest 28,000 cells | 4 | 001 |
-| Tile utilization | 58% | 58.4% | 012 check-utilization |
-| Channels between tiles | 12 um at most | 9.9 um | 012 check-utilization |
-| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 012 goals |
-| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 012 goals |
-| Clock insertion, `clk` pin to any register | 595 ps at SS | 583.8 ps (tile's mean 180.5 ps) | 012 check-skew |
-| Clock skew, array / inside the tile | 100 ps / 60 ps | array 78.6 / 66.9 / 63.8 ps at SS / TT / FF; tile 41.0 ps | 012 check-skew, tile sign-off |
-| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.17% on VDD, 2.16% on VSS | 012 |
-| SLVT share | 25% of cells at most | 1.74% | 012 check-slvt |
-| Line and branch coverage | 90% | 100% / 100% at both levels | 012 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; tile 100% / 75% | 012 |
-| Stall path, flat across both levels | positive slack | +340.7 ps into tile 15 at SS | 012 check-flat |
-| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 012 check-flat |
-| Power on the workload (TT) | none | tile 13.1 mW; top 218.1 mW (210.4 mW the tiles) | 012 |
+| Tile utilization | 58% | 58.4% | 013 check-utilization |
+| Channels between tiles | 12 um at most | 9.9 um | 013 check-utilization |
+| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 013 goals |
+| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 013 goals |
+| Clock insertion, `clk` pin to any register | 595 ps at SS | 584.1 ps | 013 check-skew |
+| Clock skew, array / inside the tile | 100 ps / 60 ps | array 78.6 / 66.9 / 63.9 ps at SS / TT / FF; tile 41.0 ps | 013 check-skew, tile sign-off |
+| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.17% on VDD, 2.16% on VSS | 013 |
+| SLVT share | 25% of cells at most | 1.74% | 013 check-slvt |
+| Line and branch coverage | 90% | 100% / 100% at both levels | 013 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90%; tile 100% / 80% (with test=abort_traffic, commit bb5d82b: top 96.7% / 95%; tile 100% / 85%) | 013; function checks at bb5d82b on run 013's netlists |
+| Stall path, flat across both levels | positive slack | +341.2 ps into tile 15 at SS | 013 check-flat |
+| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 013 check-flat |
+| Power on the workload (TT) | none | tile 13.1 mW; top 218.1 mW (210.4 mW the 16 tiles) | 013 |
 
 ## Status
 
@@ -83,49 +81,47 @@ Closed:
   GDS, and the tile's abstracts written one corner a session at the top's
   clock slew with derated check arcs.
 - `make signoff` as one command from a clean checkout, its three parts side
-  by side (run 012, 234.2 minutes, most of it the four-state compile).
+  by side (run 013, 251.1 minutes, most of it the four-state compile).
 - The sign-off of both levels: **SIGNOFF PASS** for `rre_tile` and `rre_top`
-  from one clean `make signoff` at commit c48c030 (run 012), with the lock
-  check passing at both.
-- Scan, flat timing, clock skew, utilization and the SLVT share (run 012).
+  from one clean `make signoff` at commit d35d53d (run 013), with the lock
+  check passing at both and every own check passing in the same make.
+- Scan, the four-state check (the whole RTL, the tile's RTL, the top's RTL
+  with the tile's netlist, and both netlists), flat timing, clock skew,
+  utilization and the SLVT share (run 013).
 - `make handoff`, which writes the views for the chip team with a manifest
-  (run on run 012's build from the clean checkout of commit c48c030).
+  (run on run 013's build from the clean checkout of commit d35d53d).
 - The workload at 64 operands a cycle and bit-exact results under random
   egress backpressure on the RTL and on the final netlists: the sign-off
   command runs both tests on each level's final netlist (the other level as
-  RTL), and `make check-netlist-bench` on the top's and the tile's final
-  netlists of run 012 together (run after the make, not part of it).
-- The equivalence proofs of the mutant survivors (`make check-mutants-equiv`,
-  at commit 821c7bc): mutants 1, 90 and 103 of the top's draw, and 105 and
-  109 of the tile's, are proved equivalent; mutant 95 of the tile's draw is
-  proved equal wherever the interface defines `egr_data`, and the check
-  replays a trace that sets mutant 92 apart.
-- The bench's `test=queue_wrap`, which catches mutant 92 of the tile's draw
-  (commit 2aebd8a).
-- The bench's `test=abort_traffic`, which aborts a busy slot while another
-  slot issues in every cycle and catches mutant 90 of the tile's draw
-  (`sum_valid` inverted where the sum stage's enable reads it): the tile's
-  mutation run with it caught 30 of the 32 mutants of the main draw (the
-  sign-off command proved the other two equivalent) and 17 of the 20 control
-  mutants, leaving 95, 105 and 109, and the faulty RTL gives a wrong aborted
-  result in the first round.
+  RTL), and `make check-netlist-bench` passed on the final netlists of run
+  012 together, which are byte for byte those of run 013.
+- The bench's `test=queue_wrap` (commit 2aebd8a), which catches mutant 92 of
+  the tile's draw, inside run 013's sign-off of both levels.
+- The bench's `test=abort_traffic` (commit bb5d82b), which aborts a busy slot
+  while another slot issues in every cycle and checks the aborted result
+  bit-exact. It catches mutant 90 of both draws (`sum_valid` inverted), and
+  the sign-off command's bench, coverage, gate-level simulation and mutation
+  runs passed with it at both levels on run 013's netlists.
+- The equivalence proofs of the mutant survivors (`make check-mutants-equiv`):
+  mutants 1 and 103 of the top's draw, and 105 and 109 of the tile's, are
+  proved equivalent; mutant 95 of the tile's draw is proved equal wherever
+  the interface defines `egr_data`, and the check replays a trace that sets
+  mutant 92 apart.
+  The top's mutant 90 was proved equivalent at commit 977f235 under a wrong
+  reading of it (its reset value alone); the sign-off command's mutant
+  inverts `sum_valid` in every cycle and is now caught by the bench (record
+  of run 013).
 
-Open (see `signoff/pending` and the record of run 012):
+Open (see `signoff/pending` and the record of run 013):
 
-- One clean `make signoff` that passes everything at one commit: run 012
-  at c48c030 failed only on the four-state compile limit, which commit
-  3cbece8 raised; a clean run at that commit or later (about four hours) has
-  not run.
 - Mutant 95 of the tile's draw (the leading-one stage's enable without its
   reset) survives: it changes `egr_data` only from a compute reset to the
   first result, where the interface leaves `egr_data` undefined, so no test
   written from the interface can catch it. `make check-mutants-equiv` finds
   the difference and proves every output equal wherever `egr_data` is
   defined.
-- The bench's `test=queue_wrap` has passed in the sign-off command's bench,
-  coverage and gate-level simulation at both levels on run 012's netlists,
-  and in the tile's mutation run; the top's mutation run and a whole
-  sign-off with it have not run.
+- `test=abort_traffic` has not run inside a whole `make signoff`; its runs
+  used the sign-off command with `--only` on run 013's build.
 
 Known weaknesses, not yet mended:
 
@@ -135,10 +131,10 @@ Known weaknesses, not yet mended:
   `read_pointer`, about 30 gates) depends on where global placement leaves
   its cone; it missed by 94.5 ps after the tree and closed only when the
   setup repair of global route made its cells SLVT.
-- The top's tree stage (`5_cts.odb`) did not repeat byte for byte at 8
-  threads between runs 010 and 012 from the same inputs, so run 012's
-  routes and slack differ slightly from run 011's, which kept run 010's tree
-  (setup +53.3 against +53.9 ps); the cause was not traced.
+- The top's tree stage (`5_cts.odb`) does not repeat byte for byte at 8
+  threads from the same inputs: runs 010 and 013 gave setup +53.9 ps and
+  run 012 +53.3 ps, with slightly different routes; the cause was not
+  traced.
 - The grid change of commit 41d6621 cost the top's clock 20 ps of insertion
   and 13 ps of array skew at SS, and doubled the hold buffers of global
   route (4,970 against 2,391 in run 009). A trace on the databases of runs
