@@ -280,12 +280,14 @@ proc sinks {net} {
   return $found
 }
 
-# Read the tiles' own insertion delay
-utl::teeStringBegin
-report_clock_latency -include_internal_latency -clocks clk
-set text [utl::teeStringEnd]
-if {![regexp -line {^\s*\S+\s+(\S+)\s+internal clock latency} $text -> internal]} {
-  utl::error FLW 53 "no internal clock latency of the tiles in report_clock_latency"
+# Read the tiles' own insertion delay from their view
+# report_clock_latency shows it only while a tile holds the latest register,
+# and a strip register can be later before the strip is aimed.
+set channel [open $::env(TILE_OUT)/rre_tile_ss.lib]
+set text [read $channel]
+close $channel
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $text -> internal]} {
+  utl::error FLW 53 "no max_clock_tree_path rise of the tile's clk in its SS view"
 }
 set target [expr {[mean $pin_times] + $internal}]
 puts [format "cts: tile registers at %.1f ps, %.1f ps inside the tile" $target $internal]
