@@ -203,7 +203,12 @@ module rre_tb;
   endtask
 
   // Random numbers
-  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  localparam logic [63:0] RANDOM_START = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] random_state = RANDOM_START;
+
+  function automatic logic [63:0] seeded_state(input int seed);
+    return RANDOM_START ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+  endfunction
 
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
@@ -287,6 +292,7 @@ module rre_tb;
     logic                   error;
     logic                   done;
     logic                   measured;
+    logic                   contended;
     longint                 final_cycle;
     logic                   given;
     logic [RESULT_BITS-1:0] given_result;
@@ -300,6 +306,7 @@ module rre_tb;
       this.slot = slot;
       this.error = error;
       this.measured = measured;
+      contended = 1'b0;
       done = 1'b0;
       final_cycle = -1;
       given = 1'b0;
@@ -358,15 +365,54 @@ module rre_tb;
   longint last_flit_cycle = -1;
   longint measured_flits = 0;
   int     max_latency = -1;
+  int     contended_latency = -1;
+  int     contended_opens = 0;
   logic   rate_check = 1'b0;
   int     starved_cycles [LINKS];
+  longint measured_starved = 0;
+  longint egress_dry = 0;
+  longint link_first_cycle [LINKS];
+  longint window_start = -1;
+  longint window_last = -1;
+  longint window_flits = 0;
+  longint window_starved = 0;
 
-  initial begin
-    for (int link = 0; link < LINKS; link++) starved_cycles[link] = 0;
-  end
+  // Flits and the longest gap of each link while measuring
+  int     link_flits [LINKS];
+  longint link_last_cycle [LINKS];
+  longint link_gap [LINKS];
+  int     link_gap_after [LINKS];
+
+  task automatic clear_measurement();
+    measuring = 1'b0;
+    first_flit_cycle = -1;
+    last_flit_cycle = -1;
+    measured_flits = 0;
+    max_latency = -1;
+    contended_latency = -1;
+    contended_opens = 0;
+    rate_check = 1'b0;
+    measured_starved = 0;
+    egress_dry = 0;
+    window_start = -1;
+    window_last = -1;
+    window_flits = 0;
+    window_starved = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      starved_cycles[link] = 0;
+      link_first_cycle[link] = -1;
+      link_flits[link] = 0;
+      link_last_cycle[link] = -1;
+      link_gap[link] = 0;
+      link_gap_after[link] = 0;
+    end
+  endtask
+
+  initial clear_measurement();
 
   // Router models
   logic [LINKS-1:0] pause = '0;
+  logic [LINKS-1:0] held = '0;
   int               pause_percent = 0;
   int               credits [LINKS];
   int               sent_tag [LINKS];
@@ -394,7 +440,7 @@ module rre_tb;
   end
 
   always @(posedge clk) begin
-    for (int link = 0; link < LINKS; link++) pause[link] <= pause_percent > 0 && chance(pause_percent);
+    for (int link = 0; link < LINKS; link++) pause[link] <= held[link] || (pause_percent > 0 && chance(pause_percent));
   end
 
   function automatic int queued(input int link);
@@ -531,15 +577,29 @@ module rre_tb;
         if (ing_valid[link]) begin
           if (measuring) begin
             if (first_flit_cycle < 0) first_flit_cycle = cycle;
+            if (link_first_cycle[link] < 0) link_first_cycle[link] = cycle;
+            if (link_last_cycle[link] >= 0 && cycle - link_last_cycle[link] > link_gap[link]) begin
+              link_gap[link] = cycle - link_last_cycle[link];
+              link_gap_after[link] = link_flits[link];
+            end
+            link_last_cycle[link] = cycle;
+            link_flits[link]++;
             last_flit_cycle = cycle;
             measured_flits++;
+            if (window_start >= 0 && cycle >= window_start) begin
+              window_last = cycle;
+              window_flits++;
+            end
           end
           if (sent_final[link] && by_tag.exists(sent_tag[link])) begin
             if (cycle > by_tag[sent_tag[link]].final_cycle) by_tag[sent_tag[link]].final_cycle = cycle;
           end
         end
         if (rate_check && starved[link]) starved_cycles[link]++;
+        if (measuring && starved[link]) measured_starved++;
+        if (measuring && starved[link] && window_start >= 0 && cycle >= window_start) window_starved++;
       end
+      if (measuring && unused_credits == 0) egress_dry++;
     end
   end
 
@@ -569,7 +629,11 @@ module rre_tb;
     end
     if (reduction.measured && reduction.final_cycle >= 0) begin
       latency = int'(cycle - reduction.final_cycle);
-      if (latency > max_latency) max_latency = latency;
+      if (reduction.contended) begin
+        if (latency > contended_latency) contended_latency = latency;
+      end else if (latency > max_latency) begin
+        max_latency = latency;
+      end
     end
     reduction.done = 1'b1;
     results_received++;
@@ -593,13 +657,19 @@ module rre_tb;
     if (irq_judged && !irq_allowed && irq) fail("irq high with no error flagged");
   end
 
-  // Watchdog
+  // Watchdog, restarted by each test of a chain
+  localparam real WATCHDOG_STEP_NS = 100.0;
   real watchdog_ns = 12000.0;
+  real test_start_ns = 0.0;
 
   initial begin
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    #(watchdog_ns);
-    fail($sformatf("watchdog, the run did not end within %0.0f ns", watchdog_ns));
+    forever begin
+      #(WATCHDOG_STEP_NS);
+      if ($realtime - test_start_ns >= watchdog_ns) begin
+        fail($sformatf("watchdog, the test did not end within %0.0f ns", watchdog_ns));
+      end
+    end
   end
 
   // Waiting
@@ -690,6 +760,10 @@ module rre_tb;
   function automatic Reduction open_reduction(input int slot, input logic error);
     Reduction reduction;
     reduction = new(next_tag, slot, error, measuring);
+    if (contended_opens > 0) begin
+      reduction.contended = 1'b1;
+      contended_opens--;
+    end
     next_tag++;
     by_tag[reduction.tag] = reduction;
     pending[slot].push_back(reduction);
@@ -861,33 +935,53 @@ module rre_tb;
     hresetn = 1'b1;
   endtask
 
-  task automatic power_on(input logic access_in_reset);
+  // Access while the compute side is in reset
+  task automatic access_in_compute_reset();
     logic [31:0] data;
     int          response;
-
-    // Release the fabric first, while the compute side is still in reset
-    wait_hclk(12);
-    #(DRIVE_DELAY);
-    hresetn = 1'b1;
-    if (access_in_reset) begin
-      bus_access(1'b0, ENGINE_INFO, '0, 3'd2, data, response);
-      if (response != RESPONSE_ERROR) begin
-        fail($sformatf("access during the compute reset got %s, expected ERROR", response_name(response)));
-      end
-      note("power-on: access during the compute reset got ERROR");
+    bus_access(1'b0, ENGINE_INFO, '0, 3'd2, data, response);
+    if (response != RESPONSE_ERROR) begin
+      fail($sformatf("access during the compute reset got %s, expected ERROR", response_name(response)));
     end
-    while (low_edges < 40) @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n = 1'b1;
+    note("power-on: access during the compute reset got ERROR");
+  endtask
+
+  // A chained test starts with a compute reset of the minimum length
+  // instead, and the fabric side stays out of reset.
+  logic powered = 1'b0;
+
+  task automatic power_on(input logic access_in_reset);
+    if (powered) begin
+      @(posedge clk);
+      fork
+        compute_reset(DRIVE_DELAY);
+        if (access_in_reset) begin
+          wait_clk(COMPUTE_RESET_CYCLES / 2);
+          access_in_compute_reset();
+        end
+      join
+    end else begin
+
+      // Release the fabric first, while the compute side is still in reset
+      wait_hclk(12);
+      #(DRIVE_DELAY);
+      hresetn = 1'b1;
+      if (access_in_reset) access_in_compute_reset();
+      while (low_edges < 40) @(posedge clk);
+      #(DRIVE_DELAY);
+      rst_n = 1'b1;
+    end
     wait_compute_ready();
     wait_clk(4);
     irq_judged = 1'b1;
-    note("power-on: both resets released, compute side ready");
+    if (powered) note("power-on: compute reset released, compute side ready");
+    else note("power-on: both resets released, compute side ready");
+    powered = 1'b1;
   endtask
 
   // Workload traffic
   task automatic workload_traffic(input int reductions, input int first_slot, input int slot_total,
-                                  input int profile);
+                                  input int profile, input logic extra_flits = 1'b1);
     Reduction reduction;
     int       my_epoch;
     int       slot;
@@ -911,7 +1005,7 @@ module rre_tb;
 
       // Ranks and extra contributions
       reduction = open_reduction(slot, 1'b0);
-      extras = random_below(5);
+      extras = extra_flits ? random_below(5) : 0;
       for (int link = 0; link < LINKS; link++) begin
         remaining = extras;
         for (int index = 0; index < 16; index++) begin
@@ -2223,19 +2317,430 @@ module rre_tb;
     note($sformatf("abort_traffic: %0d results exact", results_received));
   endtask
 
-  // Run selection
-  initial begin
-    string  test;
-    int     seed;
+  // Scheduler wait
+  // After 32 choices in a row by age that leave a head waiting, the next choice
+  // is round-robin, and that search reaches every link within four choices.
+  localparam int AGE_CHOICES = 32;
+  localparam int WAIT_LIMIT = LINKS * (AGE_CHOICES + 1);
 
-    seed = 1;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
-    void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-    seed_word = 64'(seed);
-    note($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test, seed, clk_period, HCLK_PERIOD));
+  // Result latency
+  // The 14-cycle bound holds only where no other slot competes. Elsewhere a result
+  // is held to what the interface gives without the stall: 13 cycles, plus up to
+  // 132 choices for each of the CREDITS entries up to and including its last flit.
+  localparam int FREE_LATENCY = 13;
+  localparam int SUSTAINED_LATENCY = 14;
+  localparam int CONTENDED_LATENCY = FREE_LATENCY + CREDITS * WAIT_LIMIT;
 
-    case (test)
+  task automatic check_latency(input string name);
+    if (egress_dry > 0) fail($sformatf("%s: the engine held no egress credit in %0d cycles", name, egress_dry));
+    if (max_latency < 0 && contended_latency < 0) fail($sformatf("%s: no result latency measured", name));
+    if (max_latency > SUSTAINED_LATENCY) begin
+      fail($sformatf("%s: a result left %0d cycles after its last flit with no slot competing, %0d allowed",
+                     name, max_latency, SUSTAINED_LATENCY));
+    end
+    if (contended_latency > CONTENDED_LATENCY) begin
+      fail($sformatf("%s: a result left %0d cycles after its last flit, %0d allowed where slots compete",
+                     name, contended_latency, CONTENDED_LATENCY));
+    end
+  endtask
+
+  // Sustained workload with one flit a rank
+  localparam int SUSTAINED_REDUCTIONS = 132;
+  localparam int SUSTAINED_CYCLES = 2000;
+  localparam int LATE_LINK = 1;
+  localparam int LATE_CYCLES = 3;
+  localparam real OUT_OF_STEP_RATE = 63.5;
+  localparam int SKIP_PERCENT = 1;
+  localparam real SKIP_SHARE = 0.98;
+
+  task automatic sustained_workload(input string name, input logic [LINKS-1:0] late_links, input int late_cycles,
+                                    input int skip_percent, input int contended, output real taken, output real offered);
+    longint window;
+
+    // Hold the late links from before reset, since the hold acts one edge after it is set.
+    // Skipping starts after reset, so that a chained run draws the same numbers as a run alone.
+    held = late_links;
+    power_on(1'b0);
+    pause_percent = skip_percent;
+    note($sformatf("%s: %0d reductions of 64 ranks, one flit a rank, slots in turn", name, SUSTAINED_REDUCTIONS));
+    measuring = 1'b1;
+    contended_opens = contended;
+    active_generators = 1;
+
+    // Queue the first reductions between edges so that every router sees them at one edge
+    @(negedge clk);
+    fork
+      workload_traffic(SUSTAINED_REDUCTIONS, 0, SLOTS, PROFILE_WORKLOAD, 1'b0);
+      if (late_links != '0) begin
+        repeat (late_cycles - 1) @(posedge clk);
+        @(negedge clk);
+        held = '0;
+      end
+    join
+    while (queued(0) + queued(1) + queued(2) + queued(3) > 0) @(posedge clk);
+    wait_clk(2);
+    measuring = 1'b0;
+    wait_drained();
+    pause_percent = 0;
+
+    // Measure from the first to the last flit.
+    // A router cycle without a credit counts as offered, because the router would have sent in it.
+    window = last_flit_cycle - first_flit_cycle + 1;
+    taken = real'(16 * measured_flits) / real'(window);
+    offered = real'(16 * (measured_flits + measured_starved)) / real'(window);
+    note($sformatf("%s: %0d results exact, %0d flits from cycle %0d to %0d, %0d router cycles without a credit",
+                   name, results_received, measured_flits, first_flit_cycle, last_flit_cycle, measured_starved));
+    note($sformatf("%s: %0.3f operands a cycle taken, %0.3f offered", name, taken, offered));
+    if (max_latency >= 0) note($sformatf("%s: last flit to result at most %0d cycles with no slot competing", name, max_latency));
+    if (contended_latency >= 0) note($sformatf("%s: last flit to result at most %0d cycles where slots compete", name, contended_latency));
+  endtask
+
+  task automatic check_sustained(input string name, input logic [LINKS-1:0] late_links, input int late_cycles);
+    longint offset;
+    for (int link = 0; link < LINKS && late_links != '0; link++) begin
+      offset = link_first_cycle[link] - first_flit_cycle;
+      if (offset != (late_links[link] ? late_cycles : 0)) begin
+        fail($sformatf("link %0d sent its first flit %0d cycles after the first one, %0d intended", link, offset,
+                       late_links[link] ? late_cycles : 0));
+      end
+    end
+    if (last_flit_cycle - first_flit_cycle + 1 < SUSTAINED_CYCLES) begin
+      fail($sformatf("traffic lasted %0d cycles, %0d needed", last_flit_cycle - first_flit_cycle + 1, SUSTAINED_CYCLES));
+    end
+    check_latency(name);
+  endtask
+
+  // The late link catches up within the first reduction, the only one that
+  // competes with another slot, so the 14-cycle bound holds from the second on.
+  task automatic test_out_of_step();
+    real taken;
+    real offered;
+    sustained_workload("out_of_step", 4'(1) << LATE_LINK, LATE_CYCLES, 0, 1, taken, offered);
+    $display("FIGURE out_of_step_operands_per_cycle %0.3f", taken);
+    $display("FIGURE out_of_step_latency_cycles %0d", max_latency);
+    if (taken < OUT_OF_STEP_RATE) begin
+      fail($sformatf("%0.3f operands a cycle with link %0d starting %0d cycles late, %0.1f needed",
+                     taken, LATE_LINK, LATE_CYCLES, OUT_OF_STEP_RATE));
+    end
+    if (max_latency < 0) fail("out_of_step: no result latency measured after the first reduction");
+    check_sustained("out_of_step", 4'(1) << LATE_LINK, LATE_CYCLES);
+  endtask
+
+  task automatic test_skipped_cycles();
+    real taken;
+    real offered;
+    sustained_workload("skipped_cycles", '0, 0, SKIP_PERCENT, SUSTAINED_REDUCTIONS, taken, offered);
+    $display("FIGURE skipped_cycles_offered_per_cycle %0.3f", offered);
+    $display("FIGURE skipped_cycles_taken_per_cycle %0.3f", taken);
+    $display("FIGURE skipped_cycles_latency_cycles %0d", contended_latency);
+    if (taken < SKIP_SHARE * offered) begin
+      fail($sformatf("%0.3f operands a cycle taken of %0.3f offered, %0.1f%% needed", taken, offered, 100.0 * SKIP_SHARE));
+    end
+    check_sustained("skipped_cycles", '0, 0);
+  endtask
+
+  // One link silent in mid-reduction
+  localparam int PAUSE_REDUCTIONS = 44;
+  localparam int LINK_SOURCES = 64 / LINKS;
+  localparam int SOURCE_FLITS = 4;
+  localparam int LINK_FLITS = LINK_SOURCES * SOURCE_FLITS;
+  localparam int PAUSE_LINK = 3;
+  localparam int PAUSE_REDUCTION = 2;
+  localparam int PAUSE_AFTER = 32;
+  localparam int PAUSE_CYCLES = 33;
+  localparam int PAUSE_SETTLE = 300;
+  localparam int PAUSE_WINDOW = 2000;
+  localparam real PAUSE_RATE = 63.0;
+
+  typedef struct {
+    logic [9:0]             head;
+    logic [RESULT_BITS-1:0] data;
+    int                     tag;
+    logic                   final_flit;
+  } held_flit_t;
+
+  held_flit_t held_back [$];
+  logic       holding_back = 1'b0;
+
+  // Send reductions of 64 sources with four flits each, holding back the paused link's flits from its set point
+  task automatic pause_traffic();
+    Reduction               reduction;
+    logic [RESULT_BITS-1:0] data;
+    logic                   last;
+    int                     slot;
+    int                     rank;
+    int                     waited;
+
+    for (int number = 0; number < PAUSE_REDUCTIONS; number++) begin
+      slot = number % SLOTS;
+
+      // Start a slot's next reduction only after its result has left
+      waited = 0;
+      while (pending[slot].size() > 0 && waited < RESULT_TIMEOUT) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (pending[slot].size() > 0) fail($sformatf("result %0d on slot %0d missing", pending[slot][0].tag, slot));
+
+      reduction = open_reduction(slot, 1'b0);
+      for (int link = 0; link < LINKS; link++) begin
+        for (int index = 0; index < LINK_FLITS; index++) begin
+          rank = LINKS * (index % LINK_SOURCES) + link;
+          last = index >= LINK_FLITS - LINK_SOURCES;
+          data = random_flit(PROFILE_WORKLOAD);
+          if (link == PAUSE_LINK && number == PAUSE_REDUCTION && index == PAUSE_AFTER) holding_back = 1'b1;
+          if (link == PAUSE_LINK && holding_back) begin
+            reduction.add(data);
+            held_back.push_back('{head: head_of(last, slot, rank), data: data, tag: reduction.tag, final_flit: last});
+          end else begin
+            send(reduction, link, slot, rank, last, data);
+          end
+        end
+      end
+    end
+    active_generators--;
+  endtask
+
+  // Release the held-back flits so that the link is silent for exactly 33 cycles.
+  // The router sends at the edge after a push, so the push comes after the 33rd edge.
+  task automatic release_paused_link();
+    held_flit_t flit;
+    int         waited;
+    int         sent;
+
+    waited = 0;
+    while ((!holding_back || queued(PAUSE_LINK) > 0) && waited < RESULT_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (queued(PAUSE_LINK) > 0) fail($sformatf("link %0d never reached its pause", PAUSE_LINK));
+    sent = PAUSE_REDUCTION * LINK_FLITS + PAUSE_AFTER;
+    repeat (PAUSE_CYCLES) @(posedge clk);
+    @(negedge clk);
+    while (held_back.size() > 0) begin
+      flit = held_back.pop_front();
+      push_flit(PAUSE_LINK, flit.head, flit.data, flit.tag, flit.final_flit);
+    end
+    holding_back = 1'b0;
+
+    // Open the rate window from the first flit after the pause
+    waited = 0;
+    while (link_flits[PAUSE_LINK] <= sent && waited < RESULT_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (link_flits[PAUSE_LINK] <= sent) fail($sformatf("link %0d did not send after its pause", PAUSE_LINK));
+    window_start = link_last_cycle[PAUSE_LINK] + PAUSE_SETTLE;
+    note($sformatf("pause: link %0d sends again, rate window from cycle %0d", PAUSE_LINK, window_start));
+  endtask
+
+  task automatic test_pause();
+    longint window;
+    real    operands;
+
+    power_on(1'b0);
+    note($sformatf("pause: %0d reductions of 64 sources with %0d flits each, slots in turn, link %0d silent for %0d cycles after its flit %0d of reduction %0d",
+                   PAUSE_REDUCTIONS, SOURCE_FLITS, PAUSE_LINK, PAUSE_CYCLES, PAUSE_AFTER, PAUSE_REDUCTION));
+    measuring = 1'b1;
+    contended_opens = PAUSE_REDUCTIONS;
+    active_generators = 1;
+
+    // Queue the first reductions between edges so that every router sees them at one edge
+    @(negedge clk);
+    fork
+      pause_traffic();
+      release_paused_link();
+    join
+    while (queued(0) + queued(1) + queued(2) + queued(3) > 0) @(posedge clk);
+    wait_clk(2);
+    measuring = 1'b0;
+    wait_drained();
+
+    window = window_last - window_start + 1;
+    operands = real'(16 * window_flits) / real'(window);
+    note($sformatf("pause: %0d results exact, %0d flits from cycle %0d to %0d, %0d router cycles without a credit",
+                   results_received, measured_flits, first_flit_cycle, last_flit_cycle, measured_starved));
+    note($sformatf("pause: link %0d silent for %0d cycles after its flit %0d",
+                   PAUSE_LINK, link_gap[PAUSE_LINK] - 1, link_gap_after[PAUSE_LINK]));
+    note($sformatf("pause: %0.3f operands a cycle from cycle %0d to %0d, %0d router cycles without a credit there",
+                   operands, window_start, window_last, window_starved));
+    note($sformatf("pause: last flit to result at most %0d cycles", contended_latency));
+    $display("FIGURE pause_operands_per_cycle %0.3f", operands);
+    $display("FIGURE pause_latency_cycles %0d", contended_latency);
+
+    // Check the pause at the pins, then the rate after it
+    if (link_gap_after[PAUSE_LINK] != PAUSE_REDUCTION * LINK_FLITS + PAUSE_AFTER || link_gap[PAUSE_LINK] != PAUSE_CYCLES + 1) begin
+      fail($sformatf("link %0d was silent for %0d cycles after its flit %0d, %0d after flit %0d intended", PAUSE_LINK,
+                     link_gap[PAUSE_LINK] - 1, link_gap_after[PAUSE_LINK], PAUSE_CYCLES,
+                     PAUSE_REDUCTION * LINK_FLITS + PAUSE_AFTER));
+    end
+    if (window < PAUSE_WINDOW) fail($sformatf("rate window of %0d cycles after the pause, %0d needed", window, PAUSE_WINDOW));
+    if (operands < PAUSE_RATE) begin
+      fail($sformatf("%0.3f operands a cycle from %0d cycles after the pause, %0.1f needed", operands, PAUSE_SETTLE, PAUSE_RATE));
+    end
+    check_latency("pause");
+  endtask
+
+  // Probed flits
+  // A flit that issues at once has its credit back 5 cycles after the pins, so
+  // every cycle beyond that is one choice that passed over it.
+  localparam int CREDIT_DELAY = 5;
+  localparam int OPEN_RUN_FLITS = 400;
+
+  logic [LINKS-1:0] probe_links = '0;
+  longint           probe_arrival [LINKS];
+  longint           probe_credit [LINKS];
+  int               probe_issues [LINKS];
+
+  // Count the cycles with any credit back, one for each issue, while a flit waits
+  always @(posedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (rst_n && probe_links[link]) begin
+        if (probe_arrival[link] < 0) begin
+          if (ing_valid[link]) probe_arrival[link] = cycle;
+        end else if (probe_credit[link] < 0) begin
+          if (ing_credit[link]) probe_credit[link] = cycle;
+          else if (cycle >= probe_arrival[link] + CREDIT_DELAY && ing_credit != '0) probe_issues[link]++;
+        end
+      end
+    end
+  end
+
+  task automatic probe_start(input logic [LINKS-1:0] links);
+    for (int link = 0; link < LINKS; link++) begin
+      probe_arrival[link] = -1;
+      probe_credit[link] = -1;
+      probe_issues[link] = 0;
+    end
+    probe_links = links;
+  endtask
+
+  task automatic probe_wait();
+    int   waited = 0;
+    logic done;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      for (int link = 0; link < LINKS; link++) begin
+        if (probe_links[link] && probe_credit[link] < 0) done = 1'b0;
+      end
+    end while (!done && waited < RESULT_TIMEOUT);
+    if (!done) fail("a probed flit got no credit back");
+    @(posedge clk);
+    probe_links = '0;
+  endtask
+
+  // Choices that pass over a flit taken by the given round-robin choice after it arrives
+  function automatic int turn_wait(input int turn);
+    return turn * (AGE_CHOICES + 1) - 1;
+  endfunction
+
+  // Check each wait against the scheduling rule and the 132-choice limit
+  task automatic check_waits(input logic [LINKS-1:0] links, input int expected [LINKS], output int longest);
+    int waited;
+    longest = -1;
+    for (int link = 0; link < LINKS; link++) begin
+      if (links[link]) begin
+        waited = int'(probe_credit[link] - probe_arrival[link]) - CREDIT_DELAY;
+        note($sformatf("starvation: link %0d flit at the pins in cycle %0d, credit in cycle %0d, %0d issues waited",
+                       link, probe_arrival[link], probe_credit[link], waited));
+        if (probe_issues[link] != waited) begin
+          fail($sformatf("link %0d waited %0d cycles but saw %0d issues, so a cycle passed without an issue",
+                         link, waited, probe_issues[link]));
+        end
+        if (waited > WAIT_LIMIT) begin
+          fail($sformatf("link %0d credit %0d cycles after its flit, at most %0d allowed (%0d choices)",
+                         link, waited + CREDIT_DELAY, WAIT_LIMIT + CREDIT_DELAY, WAIT_LIMIT));
+        end
+        if (waited != expected[link]) begin
+          fail($sformatf("link %0d flit waited %0d choices, %0d expected from the age and round-robin choices",
+                         link, waited, expected[link]));
+        end
+        if (waited > longest) longest = waited;
+      end
+    end
+  endtask
+
+  task automatic test_starvation();
+    Reduction run;
+    Reduction single [LINKS];
+    int       expected [LINKS];
+    int       longest;
+    int       overall;
+
+    power_on(1'b0);
+    for (int slot = 0; slot < SLOTS; slot++) set_expect(slot, 1);
+
+    // Push probed flits between edges so that they reach the pins at one edge
+    note("starvation: a lone flit on the idle engine has its credit back 5 cycles after the pins");
+    single[2] = open_reduction(1, 1'b0);
+    probe_start(4'b0100);
+    @(negedge clk);
+    send(single[2], 2, 1, 9, 1'b1, random_flit(PROFILE_WORKLOAD));
+    probe_wait();
+    if (probe_credit[2] - probe_arrival[2] != CREDIT_DELAY) begin
+      fail($sformatf("lone flit had its credit back %0d cycles after the pins, %0d expected",
+                     probe_credit[2] - probe_arrival[2], CREDIT_DELAY));
+    end
+    wait_result(single[2]);
+
+    note($sformatf("starvation: %0d flits for slot 0 on link 0 without the last flag keep slot 0 open", OPEN_RUN_FLITS));
+    run = open_reduction(0, 1'b0);
+    @(negedge clk);
+    for (int index = 0; index < OPEN_RUN_FLITS; index++) send(run, 0, 0, 0, 1'b0, random_flit(PROFILE_WORKLOAD));
+    wait_clk(64);
+
+    // Round-robin last took link 0 for the run's first flit, and link 1 is empty,
+    // so the first round-robin choice takes link 2.
+    note("starvation: one flit for slot 1 on link 2");
+    single[2] = open_reduction(1, 1'b0);
+    expected = '{default: 0};
+    expected[2] = turn_wait(1);
+    probe_start(4'b0100);
+    @(negedge clk);
+    send(single[2], 2, 1, 9, 1'b1, random_flit(PROFILE_WORKLOAD));
+    probe_wait();
+    check_waits(4'b0100, expected, overall);
+    wait_result(single[2]);
+
+    // Round-robin last took link 2, so its next four choices take links 3, 0, 1
+    // and 2, and link 2 waits for 131 choices.
+    note("starvation: flits for slots 1, 2 and 3 on links 1, 2 and 3 in one cycle");
+    for (int link = 1; link < LINKS; link++) single[link] = open_reduction(link, 1'b0);
+    expected[3] = turn_wait(1);
+    expected[1] = turn_wait(3);
+    expected[2] = turn_wait(4);
+    probe_start(4'b1110);
+    @(negedge clk);
+    for (int link = 1; link < LINKS; link++) send(single[link], link, link, 9 + link, 1'b1, random_flit(PROFILE_WORKLOAD));
+    probe_wait();
+    check_waits(4'b1110, expected, longest);
+    if (longest > overall) overall = longest;
+    if (queued(0) == 0) fail("the run on link 0 ended before the last probed flit issued");
+    for (int link = 1; link < LINKS; link++) wait_result(single[link]);
+
+    note("starvation: the last flag completes slot 0");
+    send(run, 0, 0, 0, 1'b1, random_flit(PROFILE_WORKLOAD));
+    wait_result(run);
+    wait_drained();
+    $display("FIGURE starvation_longest_wait_cycles %0d", overall);
+    note($sformatf("starvation: %0d results exact", results_received));
+  endtask
+
+  // Tests
+  function automatic logic known_test(input string name);
+    case (name)
+      "workload", "backpressure", "special", "slots", "registers", "protocol", "compute_reset",
+      "fabric_reset", "bridge_reset", "both_resets", "queue_wrap", "abort_traffic", "out_of_step",
+      "skipped_cycles", "pause", "starvation": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    test_start_ns = $realtime;
+    case (name)
       "workload": test_workload();
       "backpressure": test_backpressure();
       "special": test_special();
@@ -2248,16 +2753,83 @@ module rre_tb;
       "both_resets": test_both_resets();
       "queue_wrap": test_queue_wrap();
       "abort_traffic": test_abort_traffic();
-      default: fail($sformatf("unknown test %s", test));
+      "out_of_step": test_out_of_step();
+      "skipped_cycles": test_skipped_cycles();
+      "pause": test_pause();
+      "starvation": test_starvation();
+      default: fail($sformatf("unknown test %s", name));
     endcase
 
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (pending[slot].size() > 0) fail($sformatf("slot %0d: %0d results missing at the end", slot, pending[slot].size()));
     end
-    if (!failed) begin
-      note($sformatf("%0d results checked", results_received));
-      $display("BENCH PASS");
+    if (!failed) note($sformatf("%s: %0d results checked", name, results_received));
+  endtask
+
+  // Return the bench to its state at time zero before a chained test
+  task automatic reset_bench(input int seed);
+    random_state = seeded_state(seed);
+    clear_measurement();
+    foreach (pending[slot]) pending[slot].delete();
+    by_tag.delete();
+    results_received = 0;
+    stop_traffic = 1'b0;
+    active_generators = 0;
+    held = '0;
+    pause_percent = 0;
+    grant_mode = GRANT_ALWAYS;
+    grant_percent = 40;
+    grant_budget = 0;
+    irq_judged = 1'b0;
+    irq_allowed = 1'b0;
+    probe_links = '0;
+    stream_links = '0;
+    holding_back = 1'b0;
+    held_back.delete();
+    case_start.delete();
+  endtask
+
+  // Run selection
+  // +then=NAME,NAME runs further tests after the first, each after a compute
+  // reset of the minimum length and with the random numbers of the same seed.
+  initial begin
+    string test;
+    string chain;
+    string names [$];
+    int    seed;
+    int    start;
+
+    seed = 1;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seeded_state(seed);
+    seed_word = 64'(seed);
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test, seed, clk_period, HCLK_PERIOD));
+
+    // Split the chain
+    if ($value$plusargs("then=%s", chain)) begin
+      start = 0;
+      for (int position = 0; position <= chain.len(); position++) begin
+        if (position == chain.len() || chain[position] == ",") begin
+          names.push_back(chain.substr(start, position - 1));
+          start = position + 1;
+        end
+      end
+      note($sformatf("then %s", chain));
     end
+    if (!known_test(test)) fail($sformatf("unknown test %s", test));
+    foreach (names[index]) begin
+      if (!known_test(names[index])) fail($sformatf("unknown test '%s' in +then", names[index]));
+    end
+
+    // A failure ends the run at the end of its time step, so stop the chain at once
+    if (!failed) run_test(test);
+    for (int index = 0; index < names.size() && !failed; index++) begin
+      note($sformatf("test %s, seed %0d, after a compute reset of %0d cycles", names[index], seed, COMPUTE_RESET_CYCLES));
+      reset_bench(seed);
+      run_test(names[index]);
+    end
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
