@@ -13,6 +13,7 @@ module rre_ingress_link
   output logic                 overrun,
   output logic                 queue_ready,
   output logic [HEAD_BITS-1:0] queue_head,
+  output logic [SLOTS-1:0]     queue_hit,
   input  logic                 queue_take,
   input  logic                 tile_read
 );
@@ -26,6 +27,7 @@ module rre_ingress_link
   logic                        credit_next;
   logic [HEAD_BITS-1:0]        head_capture;
   logic [HEAD_BITS-1:0]        entry [CREDITS];
+  logic [SLOTS-1:0]            entry_hit [CREDITS];
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
 
@@ -80,6 +82,19 @@ module rre_ingress_link
 
   assign queue_ready = write_pointer != read_pointer;
   assign queue_head = entry[read_pointer[QUEUE_INDEX_BITS-1:0]];
+
+  // Decode the slot of every entry ahead of the read
+  // The scheduler compares heads by these one-hot slots, which keeps the
+  // decode off its path. An illegal slot has none.
+  always_comb begin
+    for (int index = 0; index < CREDITS; index++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        entry_hit[index][s] = entry[index][HEAD_BITS-2 -: SLOT_BITS] == SLOT_BITS'(s);
+      end
+    end
+  end
+
+  assign queue_hit = entry_hit[read_pointer[QUEUE_INDEX_BITS-1:0]];
 
   // Return credits one a cycle
   // A credit goes back in the cycle after the tiles read the entry and not

@@ -9,7 +9,9 @@ module rre_scheduler
   input  logic                  stall,
   input  logic [LINKS-1:0]      queue_ready,
   input  logic [HEAD_BITS-1:0]  queue_head [LINKS],
+  input  logic [SLOTS-1:0]      queue_hit [LINKS],
   input  logic [COUNT_BITS-1:0] slot_expect [SLOTS],
+  input  logic [SLOTS-1:0]      slot_busy,
   input  logic [SLOTS-1:0]      control_write,
   input  logic [1:0]            control_data,
   output logic [LINKS-1:0]      queue_take,
@@ -27,6 +29,8 @@ module rre_scheduler
 
   localparam int LINK_BITS = $clog2(LINKS);
   localparam int LAST_BIT = HEAD_BITS - 1;
+  localparam int WAIT_LIMIT = 32;
+  localparam int WAIT_BITS = $clog2(WAIT_LIMIT + 1);
 
   logic [LINK_BITS-1:0]  pointer;
   logic [LINK_BITS-1:0]  chosen;
@@ -35,17 +39,31 @@ module rre_scheduler
   logic                  found;
   logic                  enable;
 
+  logic [SLOTS-1:0]      issue_open;
+  logic [SLOTS-1:0]      slot_open;
+  logic [SLOTS-1:0]      older [SLOTS];
+  logic [SLOTS-1:0]      waiting;
+  logic [SLOTS-1:0]      eldest;
+  logic [LINKS-1:0]      eldest_group;
+  logic                  take_eldest;
+  logic                  starts;
+  logic [WAIT_BITS-1:0]  passed;
+
   logic [SLOT_BITS-1:0]  head_slot [LINKS];
   logic [LINKS-1:0]      head_legal;
   logic [LINKS-1:0]      head_discard;
+  logic [LINKS-1:0]      head_open;
   logic [COUNT_BITS-1:0] head_expect [LINKS];
   logic [LINKS-1:0]      group [LINKS];
 
   logic [SLOT_BITS-1:0]  choice_slot;
   logic                  choice_legal;
   logic                  choice_discard;
+  logic                  choice_open;
   logic [LINKS-1:0]      choice_group;
   logic [COUNT_BITS-1:0] choice_expect;
+  logic [SLOT_BITS-1:0]  eldest_slot;
+  logic [COUNT_BITS-1:0] eldest_expect;
 
   logic [SLOTS-1:0]      abort_pending;
   logic [SLOTS-1:0]      abort_arm;
@@ -72,12 +90,12 @@ module rre_scheduler
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       head_slot[link] = queue_head[link][LAST_BIT-1 -: SLOT_BITS];
-      head_legal[link] = head_slot[link] < SLOT_BITS'(SLOTS);
-      head_discard[link] = !head_legal[link];
+      head_legal[link] = queue_hit[link] != '0;
+      head_discard[link] = !head_legal[link] || (queue_hit[link] & slot_disarmed) != '0;
+      head_open[link] = (queue_hit[link] & slot_open) != '0;
       head_expect[link] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (head_slot[link] == SLOT_BITS'(s)) begin
-          head_discard[link] = head_discard[link] || slot_disarmed[s];
+        if (queue_hit[link][s]) begin
           head_expect[link] = slot_expect[s];
         end
       end
@@ -93,7 +111,7 @@ module rre_scheduler
         if (head_discard[leader]) begin
           group[leader][link] = link == leader;
         end else begin
-          group[leader][link] = queue_ready[link] && head_slot[link] == head_slot[leader];
+          group[leader][link] = queue_ready[link] && (queue_hit[link] & queue_hit[leader]) != '0;
         end
       end
     end
@@ -106,6 +124,7 @@ module rre_scheduler
     choice_slot = '0;
     choice_legal = 1'b0;
     choice_discard = 1'b0;
+    choice_open = 1'b0;
     choice_group = '0;
     choice_expect = '0;
     for (int link = 0; link < LINKS; link++) begin
@@ -113,11 +132,59 @@ module rre_scheduler
         choice_slot = head_slot[link];
         choice_legal = head_legal[link];
         choice_discard = head_discard[link];
+        choice_open = head_open[link];
         choice_group = group[link];
         choice_expect = head_expect[link];
       end
     end
   end
+
+  // Mark the slots with a reduction open
+  // The completion stage updates slot_busy a cycle after the issue, so the
+  // slot of the issue register counts as open too.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_open[s] = !slot_disarmed[s] && (slot_busy[s] || issue_open[s]);
+    end
+  end
+
+  // Find the open slot with a waiting head whose reduction started first
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting[s] = 1'b0;
+      for (int link = 0; link < LINKS; link++) begin
+        waiting[s] = waiting[s] || (queue_ready[link] && queue_hit[link][s]);
+      end
+      waiting[s] = waiting[s] && slot_open[s];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      eldest[s] = waiting[s];
+      for (int other = 0; other < SLOTS; other++) begin
+        if (other != s && waiting[other] && older[other][s]) begin
+          eldest[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Take the eldest open slot's heads
+  // After WAIT_LIMIT such choices in a row that each left a head waiting,
+  // the round-robin search chooses once, so that no link starves.
+  always_comb begin
+    eldest_slot = '0;
+    eldest_expect = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (eldest[s]) begin
+        eldest_slot = SLOT_BITS'(s);
+        eldest_expect = slot_expect[s];
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      eldest_group[link] = queue_ready[link] && (queue_hit[link] & eldest) != '0;
+    end
+  end
+
+  assign take_eldest = waiting != '0 && passed != WAIT_BITS'(WAIT_LIMIT);
 
   // Pick the lowest pending abort
   always_comb begin
@@ -136,16 +203,48 @@ module rre_scheduler
   // Take the heads of the chosen slot
   // A pending abort takes the whole cycle.
   assign enable = found && !stall && !abort_request;
-  assign queue_take = enable ? choice_group : '0;
-  assign illegal_slot = enable && !choice_legal;
-  assign disarmed_slot = enable && choice_legal && choice_discard;
+  assign queue_take = !enable ? '0 : take_eldest ? eldest_group : choice_group;
+  assign illegal_slot = enable && !take_eldest && !choice_legal;
+  assign disarmed_slot = enable && !take_eldest && choice_legal && choice_discard;
 
   // Advance the round-robin pointer
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= '0;
-    end else if (enable) begin
+    end else if (enable && !take_eldest) begin
       pointer <= chosen + 1'b1;
+    end
+  end
+
+  // Count the choices by age that leave a head waiting
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      passed <= '0;
+    end else if (enable) begin
+      if (take_eldest && (queue_ready & ~eldest_group) != '0) begin
+        passed <= passed + 1'b1;
+      end else begin
+        passed <= '0;
+      end
+    end
+  end
+
+  // Order the reductions by their start
+  // A reduction starts with an issue to a slot that is not open, which only
+  // the round-robin search can make. The slot then becomes the youngest.
+  assign starts = enable && !take_eldest && !choice_discard && !choice_open;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        if (reset) begin
+          older[s][other] <= s < other;
+        end else if (starts && choice_slot == SLOT_BITS'(s)) begin
+          older[s][other] <= 1'b0;
+        end else if (starts && choice_slot == SLOT_BITS'(other)) begin
+          older[s][other] <= s != other;
+        end
+      end
     end
   end
 
@@ -157,16 +256,27 @@ module rre_scheduler
       issue_slot <= '0;
       issue_discard <= 1'b0;
       issue_abort <= 1'b0;
+      issue_open <= '0;
     end else if (abort_request) begin
       issue_valid <= '0;
       issue_slot <= abort_slot;
       issue_discard <= 1'b0;
       issue_abort <= 1'b1;
+      issue_open <= '0;
+    end else if (take_eldest) begin
+      issue_valid <= queue_take;
+      issue_slot <= eldest_slot;
+      issue_discard <= 1'b0;
+      issue_abort <= 1'b0;
+      issue_open <= eldest;
     end else begin
       issue_valid <= queue_take;
       issue_slot <= choice_slot;
       issue_discard <= choice_discard;
       issue_abort <= 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        issue_open[s] <= queue_take != '0 && !choice_discard && choice_slot == SLOT_BITS'(s);
+      end
     end
   end
 
@@ -178,7 +288,7 @@ module rre_scheduler
       issue_last[link] <= queue_head[link][LAST_BIT];
       issue_rank[link] <= queue_head[link][RANK_BITS-1:0];
     end
-    issue_expect <= choice_expect;
+    issue_expect <= take_eldest ? eldest_expect : choice_expect;
   end
 
   // Track the aborts and the disarmed slots

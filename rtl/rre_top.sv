@@ -64,6 +64,7 @@ module rre_top
   logic [LINKS-1:0]      overrun;
   logic [LINKS-1:0]      queue_ready;
   logic [HEAD_BITS-1:0]  queue_head [LINKS];
+  logic [SLOTS-1:0]      queue_hit [LINKS];
   logic [LINKS-1:0]      queue_take;
   logic [LINKS-1:0]      tile_read;
 
@@ -135,6 +136,7 @@ module rre_top
       .overrun      (overrun[link]),
       .queue_ready  (queue_ready[link]),
       .queue_head   (queue_head[link]),
+      .queue_hit    (queue_hit[link]),
       .queue_take   (queue_take[link]),
       .tile_read    (tile_read[link])
     );
@@ -148,7 +150,9 @@ module rre_top
     .stall         (stall_local),
     .queue_ready   (queue_ready),
     .queue_head    (queue_head),
+    .queue_hit     (queue_hit),
     .slot_expect   (slot_expect),
+    .slot_busy     (slot_busy),
     .control_write (control_write),
     .control_data  (control_data),
     .queue_take    (queue_take),
