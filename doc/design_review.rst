@@ -479,3 +479,105 @@ from run 013's placement, with the kit's deck run on test shapes.
        Placing tree_y in the middle of the open band by query is not done,
        and the check is not yet part of ``make signoff``.
      - ``make check-clock-wires`` on the release run's build
+
+Sixth review
+------------
+
+A sixth review read the changed scheduling rule (*Taffrail-RRE interface*,
+section Scheduling and accumulation, and the specification's Scheduler) as it
+stood with a round-robin search over the links with open entries, and worked
+its cases cycle by cycle and on a cycle model of the rule.
+R33 changed the rule to the choice by age that the documents now give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - Reductions of 64 flits a link, links in step. Link 3 sends nothing for
+       33 cycles after its 32nd flit of slot 2. Links 0 to 2 finish slot 2
+       while link 3's queue is empty, so the ready search opens slot 3 for
+       them. With both slots open, the open search's pointer gives links 0
+       to 2 three choices in four, and link 3 stays a reduction behind at
+       about 32 operands a cycle for the rest of the run.
+     - major
+     - The open slot whose reduction started first is chosen, with no
+       search over the links. The late link then finishes slot 2 before
+       slot 3 is served.
+     - ``test=pause``
+   * - R34
+     - An abort of an idle slot every 20 cycles while slot 0 stays open. If
+       the abort's cycle broke the row of 32 choices, the waiting entry
+       would never issue.
+     - minor
+     - The interface says that a cycle with the stall or an abort neither
+       counts nor breaks the row, and the counter holds in it.
+     - not tested directly
+   * - R35
+     - The specification's "passed over a waiting head" can be read as the
+       search scanning past the link, which clears the counter on every
+       second choice.
+     - minor
+     - The counter counts every choice by age that leaves a head waiting.
+     - ``test=starvation``
+   * - R36
+     - The decoded copy of the issued slot, loaded for a discard of a
+       disarmed slot that is armed in the same cycle, would open the slot
+       without a first issue.
+     - minor
+     - The copy is loaded only for issues that add to a slot. An abort and a
+       discard clear it.
+     - not tested directly
+   * - R37
+     - An abort that takes effect in the cycle after its slot's complete
+       issue: the interface left open whether the reduction counts as
+       aborted.
+     - minor
+     - The interface says that such a reduction is not aborted, its result
+       leaves without the error bit and the slot is only disarmed. The
+       completion stage decides after the complete issue has cleared the
+       slot.
+     - not tested directly
+   * - R38
+     - The STATUS fields had been narrowed to four slots.
+     - minor
+     - Bits 4:0 and 12:8 again, with bits of slots at or above ``SLOTS``
+       reading 0.
+     - ``test=registers``
+   * - R39
+     - A ``SLOT_EXPECT`` write that crosses the bridge while a reduction on
+       the slot starts: the interface gives no ``clk`` window for the write,
+       so a testbench can't tell which reduction it changes.
+     - minor
+     - None in this round. Listed as open in the README.
+     - none
+   * - R40
+     - A link that carries an aborted slot and a slot that keeps sending
+       never holds all its credits again, so the drain test of the interface
+       never passes and the aborted slot can't be armed.
+     - minor
+     - None in this round. Listed as open in the README.
+     - none
+   * - R41
+     - The interface did not say which ERROR bit an illegal slot sets.
+     - minor
+     - It sets the illegal-slot bit and not the discard bit, stated once in
+       the interface.
+     - not tested directly
+   * - R42
+     - The bound of 132 choices holds for the oldest entry of a queue, from
+       the first choice in which it is oldest, not for any entry.
+     - minor
+     - The interface says so.
+     - ``test=starvation``
+   * - R43
+     - Links that send the same slots in different orders issue at most two
+       links together, so "takes what the links offer" is false for them.
+     - minor
+     - The claim is limited to links that send the same slot sequence.
+     - none

@@ -133,7 +133,10 @@ A source must send all its contributions to one slot's reduction on one link,
 and sends its last flag exactly once, on its last contribution.
 A source may start the next reduction on a slot only after the result of the
 slot's current reduction has left on the egress link.
-The engine flags a broken rule and never hangs because of one.
+The engine flags only the cases listed under Completion.
+A slot whose last flag never comes stays busy until software aborts it.
+Entries of the other slots still issue, within the wait given under
+Scheduling and accumulation.
 
 Egress link
 -----------
@@ -174,20 +177,48 @@ read go on.
 A result that reaches the egress register while the engine holds no credit
 waits there until a credit comes, and then leaves.
 
+A flit at the pins in cycle 0 can be chosen in cycle 2.
+A head chosen in a cycle without the stall is read from its queue in the
+second cycle without the stall after it, and its credit is at ``ingL_credit``
+in the cycle after the read at the earliest.
+
 Scheduling and accumulation
 ---------------------------
 
 Each link has a queue of ``CREDITS`` entries.
 In every cycle without the stall, the scheduler looks at the oldest entry of
-each link's queue.
-Starting from the link after the one chosen last (round-robin priority), it
-takes the first link with an entry, and that entry's slot.
+each link's queue and chooses a slot.
 It then issues, together, the oldest entry of every link whose oldest entry is
-for that same slot.
+for that slot.
 Entries of other slots wait.
 An entry whose slot is ``SLOTS`` or more, or whose slot has been aborted and
 not yet armed again, is issued alone with a discard flag.
 It is taken out of the queue and its credit returned, and nothing is added.
+An illegal slot sets the illegal-slot bit of ERROR and not the discard bit,
+and a disarmed slot sets the discard bit.
+
+The choice favours the reduction that started first.
+A slot is open from the cycle after its first issue up to and including the
+cycle after the issue that completes it, or after the abort that ends it.
+Only cycles without the stall are counted.
+A reduction starts with an issue to a slot that is not open.
+The scheduler chooses in one of two ways:
+
+* By age: of the open slots for which some link's oldest entry waits, it takes
+  the slot whose reduction started first.
+* Round-robin: it takes the slot of the first link with an oldest entry,
+  searching from the link after the last link that it chose this way.
+  After a compute reset the search starts at link 0.
+
+The choice is by age whenever an open slot has an entry waiting, except after
+32 choices in a row by age that each left some link's oldest entry waiting.
+The next choice is then round-robin.
+A cycle with the stall or with an abort neither counts in the row nor breaks
+it.
+An oldest entry is therefore issued no later than the 132nd choice, counted
+from the first choice in which it is the oldest entry of its queue, since the
+round-robin search reaches every link within four of its choices and at most
+32 choices by age come before each of them.
 
 Every lane converts each issued FP32 element to an exact 320-bit two's
 complement integer whose least significant bit weighs 2^-149, adds the four
@@ -246,8 +277,7 @@ starts a new reduction.
 
 Within one issue, the entries are taken in link order 0 to 3 for the count and
 the mask.
-Every last flag counts, a repeated one too, so that a broken source rule never
-keeps a slot from completing.
+Every last flag counts, a repeated one too.
 Each of these sets the slot's error bit, which leaves with the result in
 ``egr_head`` and sets the completion error bit in ERROR:
 
@@ -265,14 +295,24 @@ completion error bit in ERROR is set.
 In every case the slot is disarmed: each later entry for it is issued alone
 with the discard flag and sets the discard bit in ERROR, until software arms
 the slot again by writing 1 to the arm bit of ``SLOT_CONTROL``.
-Software should arm the slot only after the sources have stopped sending to it
-and their flits have drained, so that no flit of the aborted reduction is
-added to the next one.
+Arm the slot only after the sources have stopped sending to it and their
+flits have drained, so that no flit of the aborted reduction is added to the
+next one.
+The engine shows no drain state.
+A link has drained when its router holds all ``CREDITS`` credits again.
 A write that sets both bits aborts the slot and leaves it armed.
 
 The abort takes effect in the first cycle without the stall after the write
 reaches the compute side.
+The abort takes the issue of that cycle, so no entry issues in it, even when
+the slot is idle.
 An entry issued before that cycle belongs to the aborted reduction.
+A reduction whose complete issue came before that cycle is not aborted.
+Its result leaves without the error bit, and the abort only disarms the slot.
+STATUS shows nothing of the abort before it takes effect.
+The slot reads as disarmed from the next cycle, unless the write also set the
+arm bit, and its busy bit is cleared at the end of the first cycle without
+the stall after that cycle.
 
 Latency and throughput
 ----------------------
@@ -282,6 +322,13 @@ With no stall and no other slot competing, a flit at the ingress pins in cycle
 With all four links sending the same slot sequence at one flit a cycle each,
 the engine takes one flit of every link each cycle, which is 64 operands a
 cycle.
+When the links are out of step, the entries of the reduction that started
+first are taken ahead of the others, so a late link catches up before the
+other links start their next reduction.
+The links fall back into step, and the engine again takes one flit of each
+link a cycle.
+With every link sending the same slot sequence, the engine therefore takes
+what the links offer, less the choices needed to close each gap.
 
 Register map
 ------------
@@ -299,7 +346,11 @@ Offset    Register           Access  Reset        Fields
 ========  =================  ======  ===========  ==================================
 0x000     ENGINE_INFO        RO      0x00081004   [3:0] SLOTS, [7:4] 0, [15:8] lanes (16),
                                                   [23:16] CREDITS, [31:24] 0
-0x004     STATUS             RO      0x00010000   [4:0] slot s busy, [12:8] slot s
+0x004     STATUS             RO      0x00010000   [4:0] slot s busy, from the first
+                                                  issue of a reduction to its
+                                                  complete issue (a result
+                                                  waiting for egress does not
+                                                  count), [12:8] slot s
                                                   disarmed, [16] stall
 0x008     ERROR              RW1C    0x00000000   [3:0] overrun on link L,
                                                   [4] illegal slot, [5] discard,
@@ -307,12 +358,17 @@ Offset    Register           Access  Reset        Fields
 0x010+4s  SLOT_EXPECT[s]     RW      0x00000040   [6:0] expected count, 1 to 64
 0x030+4s  SLOT_CONTROL[s]    WO      reads 0      [0] abort, [1] arm
 0x050+4s  SLOT_COUNT[s]      RO      0x00000000   [6:0] last flags counted,
-                                                  [15:8] expected count of the
-                                                  reduction in progress
+                                                  [14:8] expected count of the
+                                                  reduction in progress, 0
+                                                  while none is
 ========  =================  ======  ===========  ==================================
 
-Offsets for slots s at or above ``SLOTS`` are not listed.
-A ``SLOT_EXPECT`` write of 0 or of more than 64 gives ERROR.
+Offsets for slots s at or above ``SLOTS`` are not listed, and their STATUS
+bits read 0.
+The busy bits and ``SLOT_COUNT`` are updated for an issue at the end of the
+first cycle without the stall after it.
+A ``SLOT_EXPECT`` write whose whole word is 0 or more than 64 gives ERROR.
+ERROR and ``SLOT_CONTROL`` ignore written bits outside their fields.
 Writing 1 to an ERROR bit clears it.
 A flag raised in the same cycle as the clear wins.
 ``irq`` is high while any ERROR bit is set, a few cycles of each clock later.

@@ -134,7 +134,8 @@ Cycle    Strip                                       Tile k
 =======  ==========================================  ==================================================
 0        valid and header of each link, and the      lane k of the payload of each link
          write command
-1        header queue                                write command register, second capture register
+1        header queue, and the head register of an   write command register, second capture register
+         empty queue
 2        scheduler choice, into the issue register   queue entry, written from the second capture
                                                      register
 3        completion register (complete flag and      issue register
@@ -207,21 +208,40 @@ of slack.
 Scheduler
 ~~~~~~~~~
 
-In each cycle without the stall, the scheduler looks at the head of each
-link's queue.
-Starting from the link after the one it chose last, it takes the first link
-with an entry and that entry's slot.
-It then issues, together, the heads of all links whose head is for that slot.
-The other heads wait.
+The scheduling rule is given in *Taffrail-RRE interface*, section Scheduling
+and accumulation.
+
+The scheduler marks a slot open from the busy bits of the completion stage
+(``slot_busy``), and never while it holds the slot disarmed.
+The completion stage updates a busy bit a cycle after the issue, so the
+scheduler loads a one-hot copy of the issued slot with the issue register,
+for issues that add to a slot, and this copy stands in for the busy bit in
+that cycle.
+Each ingress link decodes the slot of every queue entry ahead of the read, so
+the scheduler compares heads as one-hot slots.
+The start order of the reductions is kept as a matrix of older-than bits,
+which the round-robin search updates when it issues to a slot that is not
+open.
+The choice by age is a look-up over the four slots, with no search over the
+links.
+It runs beside the round-robin search and the group compares, and its result
+only selects between the two groups.
+A counter of choices by age that left a head waiting forces a round-robin
+choice when it reaches 32.
+Any other choice clears it, and cycles with the stall or an abort hold it.
+The choice is made in cycle 2 of the pipeline either way, so the latency is
+that of the table in Pipeline.
+
 With all four links sending the same slot sequence, as in the sustained
 workload, one flit of each link issues in each cycle, which is 64 operands
 a cycle.
+When a link falls behind, its heads belong to a reduction that started before
+the other links' next one, so the choice by age serves them first.
+The throughput lost is that of the choices that close the gap, after which
+the links run in step again at 64 operands a cycle.
 
-A head whose slot is SLOTS or more, or whose slot is disarmed, is issued alone
-with a discard flag.
-The tiles then free the entry without adding it, and its credit is returned.
-An illegal slot sets the illegal-slot bit of ERROR, and a disarmed slot sets
-the discard bit.
+The tiles free a discarded entry without adding it, and its credit is returned
+as for any other.
 
 Completion
 ~~~~~~~~~~
@@ -234,18 +254,18 @@ the next reduction.
 An issue that brings the count to the expected count or past it carries the
 complete flag.
 
-A second last flag from one rank, a contribution from a rank after its last
-flag, or a count that passes the expected count sets the error bit of the
-slot.
-That bit leaves with the result in ``egr_head``, and the completion error bit
-of ERROR is set one cycle after the completion register is loaded.
-The engine flags a broken source rule and never hangs because of one.
+The cases that set the error bit of the slot are listed in *Taffrail-RRE
+interface*, section Completion, and the source rules and what follows when
+one is broken in section Source rules.
+The error bit leaves with the result in ``egr_head``, and the completion error
+bit of ERROR is set one cycle after the completion register is loaded.
+A slot whose last flag never comes stays open to the scheduler, and the
+scheduler's wait limit keeps the other slots' entries moving (see Scheduler).
 
 Each slot also keeps what remains of its expected count.
 The issue is judged against all SLOTS slots at once, and the issued slot's
 verdict is selected last, so the slot number is not on the long path of cycle
 3 (see the record of run 005 in runs/).
-The source rules are given in *Taffrail-RRE interface*, section Source rules.
 
 Drain
 ~~~~~
@@ -864,7 +884,17 @@ Run                      What it checks
 ``test=special``         special values and rounding ties, opposite pairs that
                          must give +0, and carry chains through every adder of the
                          tree and the slot at each bit position from 0 to 253
-``test=slots``           slot mixes and back-to-back hits on one slot
+``test=slots``           slot mixes and back-to-back hits on one slot, followed in
+                         the same run (``+then=``) by the four tests below, each
+                         after a compute reset
+``test=out_of_step``     the workload with link 1 three cycles behind the others,
+                         at 63.5 operands a cycle or more
+``test=skipped_cycles``  the workload with each router skipping 1% of its cycles,
+                         at 98% of the offered load or more
+``test=pause``           reductions of 64 flits a link with link 3 silent for 33
+                         cycles, at 63.0 operands a cycle or more after the pause
+``test=starvation``      a slot held open by one link, and the wait of the other
+                         links' oldest entries against 32 and 132 choices
 ``test=registers``       AHB-Lite registers and error responses
 ``test=protocol``        broken source rules, ``SLOT_EXPECT`` cases, abort, disarm
                          and arm, and ``irq``
