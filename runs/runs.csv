@@ -24,3 +24,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 014,533c994,rre_top,signoff,54.1,,6.0,,,,,014_second_clean_run.rst
 016,2008af2,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,016_release_run.rst
 016,2008af2,rre_top,signoff,69.5,0.0,7.6,0,0,,13934,016_release_run.rst
+017,8404a62,rre_top,global route,11.1,0.0,10.0,0,,,,017_scheduler_trials.rst
+017,b40beab,rre_top,global route,12.8,0.0,10.0,0,,,,017_scheduler_trials.rst
