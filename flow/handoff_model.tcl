@@ -33,6 +33,21 @@ proc read_bare_constraints {sdc reader} {
   }
 }
 
+# Source constraints in sta, raising an error on a warning
+proc source_checked {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {source $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "$sdc stopped: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*Warning.*$} $text]
+  if {[llength $warnings]} {
+    error "$sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
 # Time each port from its clocks alone: a delay of 0 on each clock, and a
 # false path between the clocks. Ports are dicts of name and clock names.
 proc constrain_model_ports {inputs outputs} {

@@ -11,12 +11,15 @@ proc fail {message} {
   exit 1
 }
 
-# Stop on a missing input
+# Stop on a missing input. The top's netlist is timed flat, with the tile's
+# netlist and SPEF in every instance.
+set flat [expr {$design eq "rre_top" && $side eq "netlist"}]
 set files [dict get {netlist {NETLIST SPEF SDC} model {NETLIST MODEL MODEL_MIN SDC FIGURES}} $side]
-if {$design eq "rre_top" && $side eq "netlist"} {
-  lappend files TILE_LIB
-}
 set settings [expr {$side eq "model" ? {MODEL_DERATED TOLERANCE} : {}}]
+if {$flat} {
+  set files {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF SDC}
+  set settings {PARASITICS THREADS}
+}
 foreach name [concat $files $settings] {
   if {![info exists ::env($name)]} {
     fail "no $name given"
@@ -63,12 +66,14 @@ set contexts {
   {BUFx4, 5 fF} {set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]} 5
 }
 
-# Read the kit's Liberty of the corner
+# Read the kit's Liberty of the corner, which the flat reading does itself
 sta::suppress_msg 1212 1010
-set library [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-foreach flavour {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $library/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] end]
+if {!$flat} {
+  set library [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
+  foreach flavour {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $library/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] end]
+    }
   }
 }
 
@@ -87,27 +92,13 @@ proc read_checked_liberty {path args} {
   }
 }
 
-# Source the constraints, failing on a warning
-proc source_checked {sdc} {
-  sta::redirect_string_begin
-  set failed [catch {source $sdc} message]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$failed} {
-    fail "$sdc stopped: $message"
-  }
-  set warnings [regexp -all -inline -line {^.*Warning.*$} $text]
-  if {[llength $warnings]} {
-    fail "$sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
-  }
-}
-
 # Link the netlist with its parasitics, or the model in a wrapper that the
 # netlist's own port declarations give
-if {$side eq "netlist"} {
-  if {$design eq "rre_top"} {
-    read_checked_liberty $::env(TILE_LIB)
-  }
+if {$flat} {
+  set check $label
+  source [file join [file dirname [info script]] handoff_flat.tcl]
+  write_output_parasitics [file rootname $::env(FIGURES)]_outputs
+} elseif {$side eq "netlist"} {
   read_verilog $::env(NETLIST)
   if {[catch {link_design $design} linked] || !$linked} {
     fail "$::env(NETLIST) does not link"
@@ -148,7 +139,9 @@ puts "$label: linked the $side"
 
 # Read the constraints bare. Where the model's arcs carry the derates
 # (MODEL_DERATED=1), keep the constraints' derates off them.
-read_bare_constraints $::env(SDC) source_checked
+if {[catch {read_bare_constraints $::env(SDC) source_checked} message]} {
+  fail $message
+}
 set_propagated_clock [all_clocks]
 if {$side eq "model" && $::env(MODEL_DERATED)} {
   foreach derate {early late} {
@@ -189,9 +182,11 @@ set results {}
 foreach {context drive load} $contexts {
   eval $drive
   set_load $load [all_outputs]
-  if {$side eq "netlist"} {
-    # Read the parasitics again, because OpenSTA keeps each net's reduced
-    # parasitics with the load it first saw and a new load alone leaves them
+  # Read the parasitics again, because OpenSTA keeps each net's reduced
+  # parasitics with the load it first saw and a new load alone leaves them
+  if {$flat} {
+    read_output_parasitics
+  } elseif {$side eq "netlist"} {
     read_spef $::env(SPEF)
   }
   set figures [measure_model_ports $inputs $outputs]
