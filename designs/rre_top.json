@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=special",
-      "+test=slots +then=out_of_step,skipped_cycles,pause,starvation +seed=2",
+      "+test=slots +then=out_of_step,skipped_cycles,pause,starvation,age_order +seed=2",
       "+test=registers",
       "+test=protocol",
       "+test=compute_reset",

@@ -885,7 +885,7 @@ Run                      What it checks
                          must give +0, and carry chains through every adder of the
                          tree and the slot at each bit position from 0 to 253
 ``test=slots``           slot mixes and back-to-back hits on one slot, followed in
-                         the same run (``+then=``) by the four tests below, each
+                         the same run (``+then=``) by the five tests below, each
                          after a compute reset
 ``test=out_of_step``     the workload with link 1 three cycles behind the others,
                          at 63.5 operands a cycle or more
@@ -895,6 +895,8 @@ Run                      What it checks
                          cycles, at 63.0 operands a cycle or more after the pause
 ``test=starvation``      a slot held open by one link, and the wait of the other
                          links' oldest entries against 32 and 132 choices
+``test=age_order``       two open slots, and a round-robin choice of a link whose
+                         oldest entry is open, which starts no reduction
 ``test=registers``       AHB-Lite registers and error responses
 ``test=protocol``        broken source rules, ``SLOT_EXPECT`` cases, abort, disarm
                          and arm, and ``irq``

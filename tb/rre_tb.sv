@@ -2728,12 +2728,119 @@ module rre_tb;
     note($sformatf("starvation: %0d results exact", results_received));
   endtask
 
+  // Age order after a round-robin choice of an open slot
+  // Slot 1 opens through a forced round-robin choice on link 2 and is the
+  // younger slot. Each later forced choice that searches from link 3 passes the
+  // empty links 3 and 0 and takes link 1, whose entry is for the open slot 0,
+  // so it starts nothing and link 2 waits for the forced choice after it.
+  localparam int AGE_LEAD_LINK = 1;
+  localparam int AGE_LATE_LINK = 2;
+  localparam int AGE_LEAD_FLITS = 600;
+  localparam int AGE_LATE_FLITS = 40;
+  localparam int AGE_LEAD_CYCLES = 64;
+  localparam int AGE_PERIOD = 2 * (AGE_CHOICES + 1);
+  localparam int AGE_WINDOW = 6 * AGE_PERIOD;
+
+  logic             age_watch = 1'b0;
+  longint           age_arrival = -1;
+  logic [LINKS-1:0] age_credits [$];
+
+  // Log every link's credit from the cycle in which the late link's first flit is at the pins
+  always @(posedge clk) begin
+    if (rst_n && age_watch) begin
+      if (age_arrival < 0 && ing_valid[AGE_LATE_LINK]) age_arrival = cycle;
+      if (age_arrival >= 0 && age_credits.size() < CREDIT_DELAY + AGE_WINDOW) age_credits.push_back(ing_credit);
+    end
+  end
+
+  // Give the link of each choice, counted from the first one that could take the late flit
+  function automatic int age_choice_link(input int choice);
+    if (choice >= turn_wait(1) && (choice - turn_wait(1)) % AGE_PERIOD == 0) return AGE_LATE_LINK;
+    return AGE_LEAD_LINK;
+  endfunction
+
+  task automatic test_age_order();
+    Reduction         lead;
+    Reduction         late;
+    logic [LINKS-1:0] expected;
+    int               choice;
+    int               waited;
+    string            taken;
+
+    power_on(1'b0);
+    set_expect(0, 1);
+    set_expect(1, 1);
+
+    note($sformatf("age_order: %0d flits for slot 0 on link %0d without the last flag, links 0 and 3 empty",
+                   AGE_LEAD_FLITS, AGE_LEAD_LINK));
+    lead = open_reduction(0, 1'b0);
+    @(negedge clk);
+    for (int index = 0; index < AGE_LEAD_FLITS; index++) begin
+      send(lead, AGE_LEAD_LINK, 0, AGE_LEAD_LINK, 1'b0, random_flit(PROFILE_WORKLOAD));
+    end
+    wait_clk(AGE_LEAD_CYCLES);
+
+    note($sformatf("age_order: %0d flits for slot 1 on link %0d without the last flag", AGE_LATE_FLITS, AGE_LATE_LINK));
+    late = open_reduction(1, 1'b0);
+    age_credits.delete();
+    age_arrival = -1;
+    age_watch = 1'b1;
+    @(negedge clk);
+    for (int index = 0; index < AGE_LATE_FLITS; index++) begin
+      send(late, AGE_LATE_LINK, 1, AGE_LATE_LINK, 1'b0, random_flit(PROFILE_WORKLOAD));
+    end
+
+    // Wait for the whole window
+    waited = 0;
+    while (age_credits.size() < CREDIT_DELAY + AGE_WINDOW && waited < RESULT_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    age_watch = 1'b0;
+    if (age_credits.size() < CREDIT_DELAY + AGE_WINDOW) begin
+      fail("age_order: the credit window never filled");
+      return;
+    end
+    note($sformatf("age_order: link %0d first flit at the pins in cycle %0d, credits logged for %0d cycles",
+                   AGE_LATE_LINK, age_arrival, age_credits.size()));
+
+    // List the choices that took the late link
+    taken = "";
+    for (int offset = CREDIT_DELAY; offset < age_credits.size(); offset++) begin
+      if (age_credits[offset][AGE_LATE_LINK]) taken = {taken, $sformatf(" %0d", offset - CREDIT_DELAY)};
+    end
+    note($sformatf("age_order: link %0d taken by choices%s", AGE_LATE_LINK, taken));
+
+    // Compare every cycle's credits with the choice that the rule gives
+    for (int offset = 0; offset < age_credits.size(); offset++) begin
+      choice = offset - CREDIT_DELAY;
+      expected = LINKS'(1) << age_choice_link(choice);
+      if (age_credits[offset] !== expected) begin
+        fail($sformatf("age_order: credits %b in cycle %0d, from choice %0d, expected %b", age_credits[offset],
+                       age_arrival + offset, choice, expected));
+        return;
+      end
+    end
+    note($sformatf("age_order: link %0d taken by every %0dth choice from choice %0d, link %0d by all others",
+                   AGE_LATE_LINK, AGE_PERIOD, turn_wait(1), AGE_LEAD_LINK));
+    if (queued(AGE_LEAD_LINK) == 0 || queued(AGE_LATE_LINK) == 0) fail("age_order: a link ran dry inside the window");
+
+    note("age_order: last flags complete slots 0 and 1");
+    send(lead, AGE_LEAD_LINK, 0, AGE_LEAD_LINK, 1'b1, random_flit(PROFILE_WORKLOAD));
+    send(late, AGE_LATE_LINK, 1, AGE_LATE_LINK, 1'b1, random_flit(PROFILE_WORKLOAD));
+    wait_result(lead);
+    wait_result(late);
+    wait_drained();
+    read_expect(ERROR, 32'h0);
+    note($sformatf("age_order: %0d results exact", results_received));
+  endtask
+
   // Tests
   function automatic logic known_test(input string name);
     case (name)
       "workload", "backpressure", "special", "slots", "registers", "protocol", "compute_reset",
       "fabric_reset", "bridge_reset", "both_resets", "queue_wrap", "abort_traffic", "out_of_step",
-      "skipped_cycles", "pause", "starvation": return 1'b1;
+      "skipped_cycles", "pause", "starvation", "age_order": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2757,6 +2864,7 @@ module rre_tb;
       "skipped_cycles": test_skipped_cycles();
       "pause": test_pause();
       "starvation": test_starvation();
+      "age_order": test_age_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
 
@@ -2784,6 +2892,9 @@ module rre_tb;
     irq_allowed = 1'b0;
     probe_links = '0;
     stream_links = '0;
+    age_watch = 1'b0;
+    age_arrival = -1;
+    age_credits.delete();
     holding_back = 1'b0;
     held_back.delete();
     case_start.delete();
