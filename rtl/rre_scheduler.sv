@@ -41,7 +41,7 @@ module rre_scheduler
 
   logic [SLOTS-1:0]      issue_open;
   logic [SLOTS-1:0]      slot_open;
-  logic [SLOTS-1:0]      older [SLOTS];
+  logic [SLOTS-1:0][SLOTS-1:0] older;
   logic [SLOTS-1:0]      waiting;
   logic [SLOTS-1:0]      eldest;
   logic [LINKS-1:0]      eldest_group;
