@@ -75,24 +75,24 @@ that mean.
 =====  ==================  ==================  ==================
 Clock  SS, 0.63 V, 100 C   TT, 0.7 V, 25 C     FF, 0.77 V, 0 C
 =====  ==================  ==================  ==================
-clk    495.2 ps            392.0 ps            336.4 ps
-hclk   69.4 ps             52.1 ps             42.1 ps
+clk    517.3 ps            411.2 ps            354.0 ps
+hclk   66.5 ps             49.8 ps             40.3 ps
 =====  ==================  ==================  ==================
 
-These are the sign-off command's ``clock_arrival`` figures of run 016
+These are the sign-off command's ``clock_arrival`` figures of run 018
 (``clock_arrival_clk_func_SS_ns`` and the rest in
 ``build/signoff/rre_top/report.json``), the same in both modes.
 Each is the mean over the registers of the strip, midway between the early
 and the late arrival with the 5% derates.
 The header of each hand-off constraint file repeats the figure of its corner.
 
-The registers of the array spread over 59.2, 39.9 and 42.1 ps at SS, TT and
-FF, and the latest is clocked 507.1 ps after the ``clk`` pin at SS (run 016,
+The registers of the array spread over 85.7, 61.2 and 53.0 ps at SS, TT and
+FF, and the latest is clocked 543.5 ps after the ``clk`` pin at SS (run 018,
 ``check-skew``, extracted parasitics, no derates).
-Note that the clock tree path of ``clk`` in the top's Liberty model lies near
-the arrival at the tiles' clock pins (about 320 ps at SS), well short of the
-mean.
-Do not balance against it.
+The clock tree path of ``clk`` in the top's Liberty model gives the earliest
+and the latest register arrival of the flat block with the 5% derates
+(418.8 and 570.7 ps at SS, rising, on run 018's build).
+Balance against the mean above, not against either end.
 
 Port timing
 -----------
@@ -267,7 +267,8 @@ It has no antenna figures, so the nets that you route to the pins are not
 checked against the block's gates.
 
 The top's Liberty model is written from the routed layout and its extracted
-parasitics, one corner a session, with the tiles timed by their own views.
+parasitics, one corner a session, with every tile timed from its netlist and
+SPEF (flat), not from the tile's views.
 It holds the setup and hold arcs of every input and the clock-to-output arc
 of every output, with the functional and the scan arcs together, and the
 clock tree path of each clock.
@@ -299,15 +300,15 @@ the reverse, so the checks and the delay arcs already carry the 5%.
 Give the instance a derate of 1.0, or the derate is counted twice, and add
 your own uncertainty.
 
-``make handoff`` compares each corner's model with the netlist and SPEF, port
-group by port group, with the constraints' BUFx4_ASAP7_75t_L driver and a
-5 fF load and again with a 120 ps slew and a 30 fF load, and fails on a
-difference beyond 8 ps.
+``make handoff`` compares each corner's model with flat timing of the top's
+and the tiles' netlists and SPEF, port group by port group, with the
+constraints' BUFx4_ASAP7_75t_L driver and a 5 fF load and again with a 120 ps
+slew and a 30 fF load, and fails on a difference beyond 8 ps.
+The model is measured on the same flat reading as the comparison, so an error
+of that reading itself would not show.
 On the release run's build the largest difference is given in *Taffrail-RRE
 release notes*, with the model optimistic on the hold check of ``scan_en``,
 whose 27 fF pin the model lumps while your driver sees the net's resistance.
-The model also leaves out the flat effects that only timing both netlists
-together shows (see Open misses).
 Where a margin is small, time the block from its netlist, SPEF and
 constraints instead.
 
@@ -338,29 +339,29 @@ project's constraints, and fails on a warning or on a difference of more than
 What was not analysed
 ---------------------
 
-The block was signed off for static timing, slew and load, static IR drop,
-DRC and LVS.
+The block's sign-off checks cover static timing, slew and load, static IR
+drop, DRC and LVS, and all of them passed in run 018.
 The installed tools can't analyse crosstalk, electromigration or antennas in
 this kit, so you must check these on the chip yourself.
 
-===============  ==========================================  ==========================================
-Effect           What the block's analysis leaves out        What the block does against it
-===============  ==========================================  ==========================================
-crosstalk        The timers have no signal-integrity mode.   The tree's trunk and legs at the top run
-                 The SPEF holds coupling capacitance, but    on their own wire rule (section Clocks
-                 OpenSTA counts it once to ground, with no   and clock latency), and every path keeps
-                 Miller factor, and no glitch or noise       the 5% derates and a positive slack at
-                 analysis was run.                           SS and FF.
-electromigration The kit's technology LEF states no          The mesh uses 2 um straps on M8 and M9,
-                 current limits, and no tool here checks     and each stack is split into single cuts.
-                 the current of signal, clock or supply      The static drop, which follows the same
-                 wires against one.                          currents, stays under its limit.
-antenna          The kit has no antenna rules, so the        The router's antenna repair runs in the
-                 sign-off command reports the antenna check  flow, but with no rules it finds
-                 as not applicable at both levels, and the   nothing to repair.
-                 LEF gives no antenna figures on the pins.
-dynamic drop     Only static IR drop was analysed.           Decap cells fill every gap in the rows.
-===============  ==========================================  ==========================================
+================  ==========================================  ==========================================
+Effect            What the block's analysis leaves out        What the block does against it
+================  ==========================================  ==========================================
+crosstalk         The timers have no signal-integrity mode.   The tree's trunk and legs at the top run
+                  The SPEF holds coupling capacitance, but    on their own wire rule (section Clocks
+                  OpenSTA counts it once to ground, with no   and clock latency), and every path keeps
+                  Miller factor, and no glitch or noise       the 5% derates and a positive slack at
+                  analysis was run.                           SS and FF.
+electromigration  The kit's technology LEF states no          The mesh uses 2 um straps on M8 and M9,
+                  current limits, and no tool here checks     and each stack is split into single cuts.
+                  the current of signal, clock or supply      The static drop, which follows the same
+                  wires against one.                          currents, stays under its limit.
+antenna           The kit has no antenna rules, so the        The router's antenna repair runs in the
+                  sign-off command reports the antenna check  flow, but with no rules it finds
+                  as not applicable at both levels, and the   nothing to repair.
+                  LEF gives no antenna figures on the pins.
+dynamic drop      Only static IR drop was analysed.           Decap cells fill every gap in the rows.
+================  ==========================================  ==========================================
 
 You should therefore run your own crosstalk-aware timing on the block's
 netlist and SPEF, and check the clock trunk, the tiles' clock pins and the
@@ -372,10 +373,15 @@ block from its GDS if your process has antenna rules.
 Open misses
 -----------
 
-Both levels are signed off: one clean ``make signoff`` at commit 2008af2
-(run 016) gave SIGNOFF PASS for the tile and the top, and every one of the
-project's own checks passed in the same make.
-The first miss below stands in ``signoff/pending`` until it is mended.
+The tile is signed off: one clean ``make signoff`` at commit c4c0f2b (run
+018) gave SIGNOFF PASS for it, and every one of the project's own checks
+passed in the same make.
+The top is not signed off in that run: its comparison of the final netlist
+with the RTL failed on the names of the scheduler's age matrix, which
+synthesis mapped as a memory.
+Every other check of the top passed, including the bench on the final
+netlist, and the mend (commit 7a482cb) changes the declaration only.
+The misses below stand in ``signoff/pending`` until they are mended.
 
 Mutant 95 of the tile's draw, the leading-one stage's enable without its
 reset, survives the testbench.
@@ -387,7 +393,8 @@ The tile's Liberty views give each output one clock-to-output arc, which
 lies above both the latest and the earliest path of the tile's netlist.
 Timing the block on those views is therefore pessimistic for setup and
 optimistic for hold on the paths out of a tile, by up to 32.4 ps of hold at
-SS and 14.9 ps at FF on ``egr_data`` and ``refill_out`` in run 016.
+SS and 14.9 ps at FF on ``egr_data`` and ``refill_out`` in run 016 (the
+tile is unchanged since).
 The block's own flat timing of both netlists passed on those paths, but if
 you time the block on the tile's views rather than the top's model or
 netlist, allow that margin on the egress and refill outputs.

@@ -10,6 +10,94 @@ integration notes*.
 Each release below takes its figures from its own release run, unless a
 row names another run.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit c4c0f2b.
+Its release run, run 018, was one ``make signoff`` from a clean checkout of
+that commit on an empty ``build/``, at 8 threads, beside the locked limits,
+and took 243.2 minutes.
+
+=========================  ==============================
+Level                      Verdict of the release run
+=========================  ==============================
+``rre_tile``               SIGNOFF PASS (27 passed)
+``rre_top``                SIGNOFF FAIL (28 passed, rtl failed)
+own checks                 pass (all six)
+=========================  ==============================
+
+The tile is signed off, with the lock check passing, and every own check
+passed in the same make.
+The top is not signed off: its comparison of the final netlist with the RTL
+failed, because synthesis mapped the scheduler's age matrix as a memory and
+named its registers otherwise than the RTL (see the pending table).
+Every other check of the top passed.
+The scheduler chooses the open slot whose reduction started first, so links
+that deliver out of step fall back into step: 63.909 operands a cycle with
+one link three cycles late (32.191 with release 1.3's RTL), 63.222 of 63.371
+offered with 1% of each link's cycles skipped, and 63.959 after a 33-cycle
+pause of one link, with a result latency of 13 cycles in each.
+No link's oldest entry waits more than 132 choices.
+The tile's inputs are those of release 1.3, and its sign-off figures are
+equal to them.
+``make handoff`` wrote its views on run 018's build at commit 8eadfeb with a
+clean manifest.
+The top's Liberty is now measured with every tile as its netlist and SPEF,
+and its check compares it with flat timing of both netlists, which finds the
+old model up to 33.7 ps optimistic on the hold of ``egr_data`` and
+``refill_out`` at SS.
+The new model's largest difference is 1.4 ps at SS.
+``make check-netlist-bench`` passed on the two final netlists
+(64.000 operands a cycle, a result latency of 13 cycles).
+
+===========================================  ===========  =============================
+Figure                                       Limit        Value
+===========================================  ===========  =============================
+tile setup slack, func and shift             0            +19.9 ps
+tile hold slack, FF                          0            +4.3 ps
+tile clock skew                              60 ps        41.0 ps
+top setup slack, func and shift              0            +28.4 ps
+top hold slack, FF, func / shift             0            +7.2 / +7.2 ps
+top slew, SS                                 320 ps       met (277.3 ps)
+clock insertion, SS (check-skew)             595 ps       543.5 ps
+array clock skew, SS / TT / FF (check-skew)  100 ps       85.7 / 61.2 / 53.0 ps
+static IR drop, tile                         0.5%         0.37%
+static IR drop, top, VDD / VSS               2.5%         2.16% / 2.16%
+flat hold across both levels, SS / FF        0            +19.2 / +5.1 ps
+flat stall path into tile 15, SS             0            +317.1 ps
+hand-off model against flat timing           8 ps         1.4 / 0.9 / 0.7 ps
+die area                                     189,972 um2  183,101 um2
+power on the workload, TT                                 217.4 mW (210.4 mW the 16 tiles)
+===========================================  ===========  =============================
+
+Pending in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 46 8
+
+   * - Miss
+     - Figure
+     - Cause
+     - Run
+   * - the top's comparison with the RTL (``rre_top:rtl:registers``)
+     - 73 of 1,071 registers' next states differ
+     - synthesis mapped the unpacked age matrix ``older`` as two 8-bit words, so its registers have no partner in the RTL; commit 7a482cb declares it packed, not yet laid out or signed off
+     - 018
+   * - mutant 95 of the tile's draw
+     - survives the bench
+     - the leading-one stage's enable without its reset changes ``egr_data`` only from a compute reset to the first result, which the interface leaves undefined; proved equal wherever ``egr_data`` is defined
+     - 018
+   * - port timing on the tile's views against flat timing (``make check-port-timing``)
+     - up to 32.4 ps of hold at SS on egress and refill out; scan setup 325 to 531 ps
+     - the tile's views give each output one clock-to-output arc, above both the latest and the earliest path of its netlist; not run on run 018's build, and the top's model no longer rests on the views
+     - 016
+   * - two interface gaps of the sixth review (R39, R40)
+     - not closed
+     - no ``clk`` window for a register write against flits of the same slot; the drain test can't pass on a link that also carries a slot that keeps sending
+     - none
+
 Release 1.3
 -----------
 

@@ -15,7 +15,7 @@ cycle:
 
 Each version of the mended scheduler below was synthesized and laid out in a
 scratch build of the top from floorplan on, at 8 threads, with the tile of
-this session's base build (the tile of run 016, rebuilt byte for byte).
+a build of the frozen RTL from the same inputs as run 016.
 The base build of the frozen RTL gave -10.3 ps at placement, +20.1 ps after
 the tree and +11.1 ps at global route.
 Unplaced delays are from OpenSTA on the synthesized netlist at SS with ideal

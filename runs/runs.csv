@@ -26,3 +26,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 016,2008af2,rre_top,signoff,69.5,0.0,7.6,0,0,,13934,016_release_run.rst
 017,8404a62,rre_top,global route,11.1,0.0,10.0,0,,,,017_scheduler_trials.rst
 017,b40beab,rre_top,global route,12.8,0.0,10.0,0,,,,017_scheduler_trials.rst
+018,c4c0f2b,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,018_release_run.rst
+018,c4c0f2b,rre_top,signoff,28.4,0.0,7.2,0,0,,14761,018_release_run.rst

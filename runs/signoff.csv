@@ -14,17 +14,25 @@ rre_tile,synth_cells,28577
 rre_tile,timed_endpoints,24078
 rre_tile,wire_length_um,166674
 rre_top,bench_operands_per_cycle,64
+rre_top,bench_out_of_step_latency_cycles,13
+rre_top,bench_out_of_step_operands_per_cycle,63.909
+rre_top,bench_pause_latency_cycles,13
+rre_top,bench_pause_operands_per_cycle,63.959
 rre_top,bench_result_latency_cycles,13
-rre_top,cell_area_um2,1536.83
+rre_top,bench_skipped_cycles_latency_cycles,13
+rre_top,bench_skipped_cycles_offered_per_cycle,63.371
+rre_top,bench_skipped_cycles_taken_per_cycle,63.222
+rre_top,bench_starvation_longest_wait_cycles,131
+rre_top,cell_area_um2,1613.42
 rre_top,core_area_um2,180069
 rre_top,die_area_um2,183101
 rre_top,excepted_endpoints,350
 rre_top,exceptions,13
-rre_top,hold_slack_ns,0.007623
+rre_top,hold_slack_ns,0.007155
 rre_top,max_delays_ns,1
 rre_top,period_ns,1.176
-rre_top,power_mw,216.825
-rre_top,setup_slack_ns,0.069469
-rre_top,synth_cells,6966
-rre_top,timed_endpoints,12178
-rre_top,wire_length_um,119364
+rre_top,power_mw,217.387
+rre_top,setup_slack_ns,0.028369
+rre_top,synth_cells,7606
+rre_top,timed_endpoints,12266
+rre_top,wire_length_um,131924

@@ -159,3 +159,33 @@ run,commit,level,stage,threads,wall_s,peak_gb
 016,2008af2,rre_top,6_eco_shift,8,997,9.44
 016,2008af2,rre_top,final,8,182,2.65
 016,2008af2,rre_top,gds,8,11,0.70
+018,c4c0f2b,rre_tile,1_synth,8,40,0.40
+018,c4c0f2b,rre_tile,2_floorplan,8,5,0.37
+018,c4c0f2b,rre_tile,3_pdn,8,23,0.56
+018,c4c0f2b,rre_tile,4_1_gpl,8,97,0.59
+018,c4c0f2b,rre_tile,4_place,8,41,0.89
+018,c4c0f2b,rre_tile,5_cts,8,622,0.99
+018,c4c0f2b,rre_tile,6_1_grt,8,306,1.76
+018,c4c0f2b,rre_tile,6_route,8,600,6.08
+018,c4c0f2b,rre_tile,6_route_extract,8,10,0.24
+018,c4c0f2b,rre_tile,6_eco,8,365,6.72
+018,c4c0f2b,rre_tile,final,8,95,1.86
+018,c4c0f2b,rre_tile,gds,8,5,0.51
+018,c4c0f2b,rre_tile,abstract_lef,8,3,0.30
+018,c4c0f2b,rre_tile,abstract_ss,8,51,0.69
+018,c4c0f2b,rre_tile,abstract_tt,8,49,0.70
+018,c4c0f2b,rre_tile,abstract_ff,8,50,0.70
+018,c4c0f2b,rre_top,1_synth,8,21,3.49
+018,c4c0f2b,rre_top,2_floorplan,8,6,0.33
+018,c4c0f2b,rre_top,3_pdn,8,147,2.18
+018,c4c0f2b,rre_top,4_1_gpl,8,96,0.57
+018,c4c0f2b,rre_top,4_place,8,164,2.39
+018,c4c0f2b,rre_top,5_cts,8,540,1.08
+018,c4c0f2b,rre_top,6_1_grt,8,791,4.15
+018,c4c0f2b,rre_top,6_route,8,1116,8.00
+018,c4c0f2b,rre_top,6_route_extract,8,8,0.33
+018,c4c0f2b,rre_top,6_eco,8,1071,8.88
+018,c4c0f2b,rre_top,6_eco_extract,8,7,0.32
+018,c4c0f2b,rre_top,6_eco_shift,8,1027,8.72
+018,c4c0f2b,rre_top,final,8,181,2.66
+018,c4c0f2b,rre_top,gds,8,8,0.71

@@ -9,55 +9,74 @@ exact and the rounded result does not depend on arrival order.
 The engine is a row of 16 hardened lane tiles (`rre_tile`) with the top's own
 logic (`rre_top`) in a strip at the west end, built in ASAP7 at 850 MHz.
 
-![Routed top level of run 016: the strip at the west end, 16 tiles and the clock tree's guides (cyan)](doc/images/rre_top_final.png)
+![Routed top level of run 018: the strip at the west end, 16 tiles and the clock tree's guides (cyan)](doc/images/rre_top_final.png)
 
-This is release 1.3 (`doc/release.rst`), commit 2008af2, and every figure
-below comes from its release run, run 016: one `make signoff` from a clean
-checkout on an empty `build/`, beside the locked limits, in 169.1 minutes.
-In that run both levels gave **SIGNOFF PASS** (the tile 27 checks passed, the
-top 29), the lock check passed at both, and every one of the project's own
-checks passed.
-Later commits change only the records, the documents and the layout
-picture's script, not the design, the flow, the constraints or the checks.
-Release 1.2 (commit d35d53d) did not repeat: its own checks failed on a
-second clean run (run 014), whose four-state compile of the whole RTL ran
-past its 180-minute limit; release 1.3 compiles it in under three minutes.
+This is release 1.4 (`doc/release.rst`), commit c4c0f2b, and every figure
+below comes from its release run, run 018: one `make signoff` from a clean
+checkout on an empty `build/`, beside the locked limits, in 243.2 minutes.
+In that run the tile gave **SIGNOFF PASS** (27 checks passed) and every one
+of the project's own checks passed, but the top gave **SIGNOFF FAIL**: 28
+checks passed and one failed, the sign-off command's comparison of the final
+netlist with the RTL (`rtl`).
+Synthesis mapped the scheduler's new age matrix as a memory and gave its
+sixteen registers names that the RTL does not have, so the check found no
+partner for them (see Open).
+The top of release 1.4 is therefore not signed off.
+Commit 7a482cb declares the matrix as a packed array, which synthesis maps to
+registers with the RTL's names; it was synthesized but not laid out or
+signed off.
+`make handoff` ran on the release run's build at commit 8eadfeb, whose
+hand-off scripts measure the top's model with the tiles as netlists (that
+commit changes only `flow/handoff*`).
+`make check-netlist-bench` passed on the same build (64.000 operands a cycle,
+a result latency of 13 cycles) at its second try; the first stopped when
+its Verilator build ran past its 40-minute limit beside the sign-off.
+Later commits add `test=age_order` to the testbench (commit 837568a, run in
+CI and not in run 018), make the matrix packed, and change the records and
+documents.
 
-The RTL is frozen at commit fa16e0e.
+The RTL was frozen at commit fa16e0e.
+The scheduler's choice was changed after the freeze, at commit b40beab, for
+the failing tests `test=out_of_step` and `test=skipped_cycles`: it now
+chooses the open slot whose reduction started first, so that links that
+deliver out of step fall back into step.
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
 ## Targets and results
 
-Every figure comes from run 016, the release run at commit 2008af2, unless
+Every figure comes from run 018, the release run at commit c4c0f2b, unless
 the last column names another run.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, from the
 sign-off command's whole runs.
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +69.5 ps | 016 |
-| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +7.6 ps (func and shift) at FF | 016 |
-| Slew, every pin | 320 ps at SS | met at both levels (top's worst 284.4 ps) | 016 |
-| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 016 |
-| Throughput | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 016, bench test=workload; check-netlist-bench |
-| Latency, last contribution to result | 14 cycles at most | 13 | 016, bench test=workload |
-| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 016 |
-| Top's own cells | about 14,000 (28,000 at most) | 6,966 at synthesis, 13,934 routed | 016 |
+| Compute clock, setup, func and shift | 850 MHz (1.176 ns) at SS | tile +19.9 ps; top +28.4 ps | 018 |
+| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +7.2 ps (func and shift) at FF | 018 |
+| Slew, every pin | 320 ps at SS | met at both levels (top's worst 277.3 ps) | 018 |
+| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 018 |
+| Throughput, links in step | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 018, bench test=workload; check-netlist-bench |
+| Throughput, links out of step | 64 operands a cycle, or what the links offer | 63.909 with link 1 three cycles late; 63.222 of 63.371 offered with 1% of each link's cycles skipped; 63.959 after a 33-cycle pause of one link | 018, bench test=out_of_step, test=skipped_cycles, test=pause |
+| Latency, last contribution to result | 14 cycles at most | 13 (also in each test above) | 018, bench test=workload |
+| Wait of a link's oldest entry | none (no starvation) | 132 choices at most by the rule; 131 cycles longest in test=starvation | 018, bench test=starvation |
+| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 018 |
+| Top's own cells | about 14,000 (28,000 at most) | 7,606 at synthesis, 14,761 routed | 018 |
 | Slots per lane | 2 to 5, nearest 28,000 cells | 4 | 001 |
-| Tile utilization | 58% | 58.4% | 016 check-utilization |
-| Channels between tiles | 12 um at most | 9.9 um | 016 check-utilization |
-| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 016 goals |
-| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 016 goals |
-| Clock insertion, `clk` pin to any register | 595 ps at SS | 507.1 ps | 016 check-skew |
-| Clock skew, array / inside the tile | 100 ps / 60 ps | array 59.2 / 39.9 / 42.1 ps at SS / TT / FF; tile 41.0 ps | 016 check-skew, tile sign-off |
-| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.16% on VDD and on VSS | 016 |
-| SLVT share | 25% of cells at most | 1.75% | 016 check-slvt |
-| Line and branch coverage | 90% | 100% / 100% at both levels | 016 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 95%; tile 100% / 85% | 016 |
-| Stall path, flat across both levels | positive slack | +322.7 ps into tile 15 at SS | 016 check-flat |
-| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 016 check-flat |
-| Power on the workload (TT) | none | tile 13.1 mW; top 216.8 mW (210.4 mW the 16 tiles) | 016 |
+| Tile utilization | 58% | 58.4% | 018 check-utilization |
+| Channels between tiles | 12 um at most | 9.9 um | 018 check-utilization |
+| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 018 goals |
+| Tile outline | 8,883.4 um2 at most (goal) | 8,808.7 um2 | 018 goals |
+| Clock insertion, `clk` pin to any register | 595 ps at SS | 543.5 ps | 018 check-skew |
+| Clock skew, array / inside the tile | 100 ps / 60 ps | array 85.7 / 61.2 / 53.0 ps at SS / TT / FF; tile 41.0 ps | 018 check-skew, tile sign-off |
+| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.16% on VDD and on VSS | 018 |
+| SLVT share | 25% of cells at most | 1.75% | 018 check-slvt |
+| Line and branch coverage | 90% | 100% / 100% at both levels | 018 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90% (mutant 95 of the scheduler survived; with `test=age_order`, 96.7% / 95% in a mutant run of the sign-off command at commit 837568a); tile 100% / 85% | 018 |
+| Stall path, flat across both levels | positive slack | +317.1 ps into tile 15 at SS | 018 check-flat |
+| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 018 check-flat |
+| Hand-off model against flat timing | 8 ps | 1.4 / 0.9 / 0.7 ps at SS / TT / FF | 018 build, make handoff at 8eadfeb |
+| Power on the workload (TT) | none | tile 13.1 mW; top 217.4 mW (210.4 mW the 16 tiles) | 018 |
 
 ## Status
 
@@ -65,13 +84,16 @@ Closed:
 
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the timing budgets, the integration notes, the design review table with
-  its fifth review of the top's clock wires, and the release notes
+  its sixth review of the scheduling rule, and the release notes
   (`doc/release.rst`).
 - The reference model (`model/`) and its generated special-value cases.
-- The RTL of both levels, frozen at commit fa16e0e.
-- The self-checking testbench, with 100% line and branch coverage at both
-  levels in CI, `test=abort_traffic` included, which ran inside the release
-  run's sign-off of both levels.
+- The RTL of both levels, frozen at commit fa16e0e, with the scheduler's
+  choice by age after the freeze (commit b40beab).
+- The self-checking testbench, with 100% line and branch coverage
+  at both levels, including the scheduling tests `test=out_of_step`,
+  `test=skipped_cycles`, `test=pause` and `test=starvation`, which ran inside
+  the release run's sign-off of the top, and `test=age_order`, added after
+  it and run in CI.
 - The flow of both levels to GDS by make: synthesis with every flop named
   after its register, floorplan, pins, power grid with straps and stacks of
   its own in the margins, scan, placement with a buffer at every port of the
@@ -83,33 +105,41 @@ Closed:
   GDS, and the tile's abstracts written one corner a session at the top's
   clock slew with derated check arcs.
 - `make signoff` as one command from a clean checkout, its three parts side
-  by side (run 016, 169.1 minutes), and a top whose stages repeat byte
-  for byte from the same inputs at 8 threads (run 016).
-- The sign-off of both levels: **SIGNOFF PASS** for `rre_tile` and `rre_top`
-  from one clean `make signoff` at commit 2008af2 (run 016), with the lock
-  check passing at both and every own check passing in the same make.
-- Scan, the four-state check (the whole RTL in 4.2 minutes, the
-  tile's RTL, the top's RTL with the tile's netlist, and both netlists),
-  flat timing, clock skew, utilization and the SLVT share (run 016).
-- One reference register for the top's port timing, the same on the tile's
-  views and in flat timing.
-- `make handoff`, which writes the views for the chip team with a manifest,
-  the top's Liberty as a late and an early library a corner with the
-  derates in its checks and arcs, and compares each corner's model with the
-  netlist (run 016's build: largest difference 7.0 ps).
+  by side (run 018, 243.2 minutes).
+- The sign-off of the tile: **SIGNOFF PASS** for `rre_tile` from one clean
+  `make signoff` at commit c4c0f2b (run 018), with the lock check passing and
+  every own check passing in the same make.
+- Scan, the four-state check (the whole RTL, the tile's RTL, the top's RTL
+  with the tile's netlist, and both netlists), flat timing, clock skew,
+  utilization and the SLVT share (run 018).
+- `make handoff`, which writes the views for the chip team with a manifest.
+  The top's Liberty, a late and an early library a corner, is measured with
+  every tile as its netlist and SPEF, and each corner is compared with flat
+  timing of both netlists (run 018's build: largest difference 1.4 ps, at SS).
 - The workload at 64 operands a cycle and bit-exact results under random
   egress backpressure on the RTL and on the final netlists: the sign-off
   command runs both tests on each level's final netlist (the other level as
-  RTL), and `make check-netlist-bench` passed on run 016's two final netlists
+  RTL), and `make check-netlist-bench` passed on run 018's two final netlists
   together.
 - The equivalence proofs of the mutant survivors (`make check-mutants-equiv`):
-  mutants 1 and 103 of the top's draw, and 105 and 109 of the tile's, are
+  mutants 1 and 104 of the top's draw (104 was 105 in run 018's draw), and
+  105 and 109 of the tile's, are
   proved equivalent; mutant 95 of the tile's draw is proved equal wherever
   the interface defines `egr_data`. Mutant 90 of both draws and the tile's
-  92 are caught by the bench.
+  92 are caught by the bench, and the top's 95 by `test=age_order`.
 
-Open (see `signoff/pending` and the record of run 016):
+Open (see `signoff/pending` and the records of runs 016 and 018):
 
+- The top is not signed off. In run 018 its `rtl` check failed: 73 of 1,071
+  registers' next states differ from the RTL, because synthesis took the
+  scheduler's age matrix (`older`, an unpacked array written bit by bit) for
+  a memory and mapped it as two words of eight bits, so 17 registers of the
+  RTL and 28 of the final netlist have no partner, and every register that
+  the choice feeds differs in the proof. Every other check of the top
+  passed, the bench passed on the final netlist, and the final netlist is
+  proved equal to the synthesized one. Commit 7a482cb declares the matrix
+  packed (sixteen flops named as in the RTL); it needs a layout and a
+  sign-off run, which this round did not have time for.
 - Mutant 95 of the tile's draw (the leading-one stage's enable without its
   reset) survives: it changes `egr_data` only from a compute reset to the
   first result, where the interface leaves `egr_data` undefined, so no test
@@ -117,34 +147,47 @@ Open (see `signoff/pending` and the record of run 016):
   the difference and proves every output equal wherever `egr_data` is
   defined.
 - Timing on the tile's views and flat timing agree within 2 ps on every port
-  group in the top's own logic (within 0.5 ps in run 016), but not on the
-  groups whose worst path leaves or enters a tile: egress and refill out
-  differ by up to 32.4 ps of hold at SS and 14.9 ps at FF, the ingress hold
-  at FF by 2.3 ps, and the scan groups' setup by 325 to 531 ps, so `make
-  check-port-timing` fails at both corners in both modes. The cause is the
-  tile's views, which give each output one clock-to-output arc (see Known
-  weaknesses).
+  group in the top's own logic, but not on the groups whose worst path
+  leaves or enters a tile: in run 016, egress and refill out differed by up
+  to 32.4 ps of hold at SS and 14.9 ps at FF, the ingress hold at FF by 2.3
+  ps, and the scan groups' setup by 325 to 531 ps, so `make
+  check-port-timing` failed at both corners in both modes. It was not run on
+  run 018's build. The cause is the tile's views, which give each output one
+  clock-to-output arc (see Known weaknesses). The top's hand-off model no
+  longer rests on these views.
+- Two gaps that the sixth review found in the interface are not closed: it
+  gives no `clk` window in which a register write crossing the bridge takes
+  effect against flits of the same slot, and its drain test (a router holds
+  all its credits) can't pass on a link that also carries a slot that keeps
+  sending (R39 and R40 in `doc/design_review.rst`).
 
 Known weaknesses, not yet mended:
 
-- The coverage measure counts 151 branches at the top and 30 in the tile, so
-  100% says little about the adders and shifters.
-- The strip's deepest path (the scheduler's pick of a link into a link's
-  `read_pointer`, about 30 gates) depends on where global placement leaves
-  its cone; it missed by 94.5 ps after the tree and closed only when the
-  setup repair of global route made its cells SLVT.
+- The coverage measure counts few branches (169 at the top), so 100%
+  says little about the adders and shifters.
+- The gated strip branch of the top's tree (`pipeline_clk`, 450 registers)
+  has a sixth level since the scheduler change and arrives about 24 ps after
+  the free branch at the tree stage (7 ps before). Global route inserts
+  1,680 hold buffers (673 in run 016), and the array's clock skew at SS rose
+  from 59.2 to 85.7 ps (limit 100 ps). The cause of the extra level was not
+  traced.
 - The tile's Liberty views give each output one clock-to-output arc, which
   lies above both the latest and the earliest path of the tile's netlist.
   Timing on the views is therefore pessimistic for setup and optimistic for
-  hold on paths out of a tile (egress and refill out): by up to 32.4 ps of
-  hold at SS and 14.9 ps at FF against flat timing in run 016. `make
+  hold on paths out of a tile (egress and refill out). `make
   check-port-timing` fails there, and the flat hold check (`make
-  check-flat`) is what covers those paths. The views' scan setup is 325 to
-  531 ps pessimistic against flat timing; why was not traced.
+  check-flat`) and the flat-measured hand-off model are what cover those
+  paths. The views' scan setup is 325 to 531 ps pessimistic against flat
+  timing (run 016); why was not traced.
+- The hand-off model and its check read the design flat through the same
+  scripts, so an error of that reading would not show in the check. The
+  model's clock tree path arcs are not compared.
 - The top's hand-off model lumps the 27 fF of `scan_en`, so its hold check
-  on `scan_en` alone is 8.4 ps optimistic at SS with the BUFx4 driver,
-  beyond the model check's 8 ps, which judges each port group's worst path
-  and so does not see it.
+  on `scan_en` alone is about 7 ps optimistic at SS with the BUFx4 driver,
+  just inside the model check's 8 ps.
+- Links that send the same slots in different orders issue at most two
+  links together, so they reach 32 operands a cycle; the interface claims
+  throughput only for links that send the same slot sequence.
 - The tree's height over the tiles is set 6 um above the clock pin, not from
   the open M6 band between the straps, so a grid whose M8 pitch fell below
   about 10.7 um would close M6 under the tree. `make check-clock-wires`
