@@ -138,8 +138,9 @@ Open (see `signoff/pending` and the records of runs 016 and 018):
   the choice feeds differs in the proof. Every other check of the top
   passed, the bench passed on the final netlist, and the final netlist is
   proved equal to the synthesized one. Commit 7a482cb declares the matrix
-  packed (sixteen flops named as in the RTL); it needs a layout and a
-  sign-off run, which this round did not have time for.
+  packed (sixteen flops named as in the RTL); it has not been laid out or
+  signed off, and the top stays open until a clean `make signoff` of it
+  passes.
 - Mutant 95 of the tile's draw (the leading-one stage's enable without its
   reset) survives: it changes `egr_data` only from a compute reset to the
   first result, where the interface leaves `egr_data` undefined, so no test
