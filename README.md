@@ -224,9 +224,10 @@ model's tests, the tile through global placement with its floorplan check
 and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
-It took 18.3 minutes with the default 14 cores from a clean clone of commit
-56116af with an empty HOME (`.ci/run`), beside a second build of the top at
-the lowest priority and `make check-netlist-bench`.
+It took 61.4 minutes with the default 14 cores from a clean clone of commit
+7a482cb with an empty HOME (`.ci/run`), itself at the lowest priority beside
+the end of run 018's sign-off, `make handoff` and `make check-netlist-bench`;
+the two benches' Verilator builds set its time.
 
 ## Building
 
