@@ -554,15 +554,20 @@ R33 changed the rule to the choice by age that the documents now give.
        the slot starts: the interface gives no ``clk`` window for the write,
        so a testbench can't tell which reduction it changes.
      - minor
-     - None in this round. Listed as open in the README.
-     - none
+     - The interface (Register map) gives the window: a write reaches the
+       compute side in a ``clk`` cycle between the end of its address phase
+       and the end of its data phase, and a flit issued in that window may
+       see the register before or after it.
+     - not tested directly
    * - R40
      - A link that carries an aborted slot and a slot that keeps sending
        never holds all its credits again, so the drain test of the interface
        never passes and the aborted slot can't be armed.
      - minor
-     - None in this round. Listed as open in the README.
-     - none
+     - The interface (Aborting a slot) bounds the drain of such a link: a
+       flit has drained at most 1,056 choices after it arrives, since each
+       of the 8 entries up to it is issued within 132 choices.
+     - not tested directly
    * - R41
      - The interface did not say which ERROR bit an illegal slot sets.
      - minor

@@ -199,7 +199,8 @@ and a disarmed slot sets the discard bit.
 
 The choice favours the reduction that started first.
 A slot is open from the cycle after its first issue up to and including the
-cycle after the issue that completes it, or after the abort that ends it.
+cycle after the issue that completes it, or after the abort that ends it,
+and never while it is disarmed.
 Only cycles without the stall are counted.
 A reduction starts with an issue to a slot that is not open.
 The scheduler chooses in one of two ways:
@@ -300,6 +301,9 @@ flits have drained, so that no flit of the aborted reduction is added to the
 next one.
 The engine shows no drain state.
 A link has drained when its router holds all ``CREDITS`` credits again.
+On a link that also carries other slots, a flit has drained at most 1,056
+choices after it arrives, since each of the ``CREDITS`` (8) entries up to it
+is issued within 132 choices.
 A write that sets both bits aborts the slot and leaves it armed.
 
 The abort takes effect in the first cycle without the stall after the write
@@ -375,6 +379,9 @@ A flag raised in the same cycle as the clear wins.
 
 Every access, read or write, crosses to the compute domain through the
 register bridge and takes about 10 cycles of ``hclk``.
+A write reaches the compute side in a cycle of ``clk`` between the end of its
+address phase and the end of its data phase, so a flit issued in that window
+may see the register before or after the write.
 Only one access is in the bridge at a time, so accesses take effect in the
 order in which the master issues them.
 A register write and a flit that meet on one slot in one cycle are ordered by

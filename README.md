@@ -176,11 +176,6 @@ Open (see `signoff/pending` and the records of runs 016, 018, 019 and 020):
   run 018's build. The cause is the tile's views, which give each output one
   clock-to-output arc (see Known weaknesses). The top's hand-off model no
   longer rests on these views.
-- Two gaps that the sixth review found in the interface are not closed: it
-  gives no `clk` window in which a register write crossing the bridge takes
-  effect against flits of the same slot, and its drain test (a router holds
-  all its credits) can't pass on a link that also carries a slot that keeps
-  sending (R39 and R40 in `doc/design_review.rst`).
 
 Known weaknesses, not yet mended:
 
