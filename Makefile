@@ -182,7 +182,8 @@ $(TOP)/6_route.odb: $(TOP)/6_route.sha
 	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_route.time $(OPENROAD) -log $(TOP)/logs/6_route.log flow/route.tcl
 
 # The top's ECO repairs the shift mode's scan nets in a second session, which
-# rewrites the stage's database
+# rewrites the stage's database, and in a second round on the extracted stage
+# wherever the first round's new nets still fail
 $(TOP)/6_eco.sha: flow/eco.tcl flow/eco_shift.tcl flow/eco_common.tcl flow/extract.tcl $(COMMON) $(TOP)/6_route.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)
 $(TOP)/6_eco.odb: $(TOP)/6_eco.sha
@@ -190,6 +191,8 @@ $(TOP)/6_eco.odb: $(TOP)/6_eco.sha
 	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_eco.time $(OPENROAD) -log $(TOP)/logs/6_eco.log flow/eco.tcl
 	$(TOP_ENV) STAGE=6_eco $(TIMED) $(TOP)/logs/6_eco_extract.time $(OPENROAD) -log $(TOP)/logs/6_eco_extract.log flow/extract.tcl
 	$(TOP_ENV) $(TIMED) $(TOP)/logs/6_eco_shift.time $(OPENROAD) -log $(TOP)/logs/6_eco_shift.log flow/eco_shift.tcl
+	$(TOP_ENV) STAGE=6_eco $(TIMED) $(TOP)/logs/6_eco_shift_extract.time $(OPENROAD) -log $(TOP)/logs/6_eco_shift_extract.log flow/extract.tcl
+	$(TOP_ENV) SHIFT_ROUND=2 $(TIMED) $(TOP)/logs/6_eco_shift_2.time $(OPENROAD) -log $(TOP)/logs/6_eco_shift_2.log flow/eco_shift.tcl
 
 $(TOP)/final.sha: flow/finish.tcl $(COMMON) $(TOP)/6_eco.odb $(TOP_VIEWS) $(TOP_CONSTRAINTS) FORCE
 	$(stamp)

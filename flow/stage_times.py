@@ -7,7 +7,7 @@ import pathlib
 import sys
 
 STAGES = ["1_synth", "2_floorplan", "3_pdn", "4_1_gpl", "4_place", "5_cts", "6_1_grt", "6_route",
-          "6_route_extract", "6_eco", "6_eco_extract", "6_eco_shift", "final", "gds", "abstract_lef", "abstract_ss", "abstract_tt", "abstract_ff"]
+          "6_route_extract", "6_eco", "6_eco_extract", "6_eco_shift", "6_eco_shift_extract", "6_eco_shift_2", "final", "gds", "abstract_lef", "abstract_ss", "abstract_tt", "abstract_ff"]
 
 
 def main():
