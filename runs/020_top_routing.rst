@@ -104,14 +104,17 @@ route stage, setup / hold (ps)     not reached       +13.0 / +9.6
 antenna violations                 not reached       0
 =================================  ================  ================
 
-Trial R then ran the ECO stage at 8 threads.
+Trial R then ran the ECO stage at 8 threads, but only its first session
+(``flow/eco.tcl`` and the extraction after it); the make flow's second
+session, the shift mode's repair (``flow/eco_shift.tcl``), was left out.
 On the routed database's extracted parasitics, before its repair, the top
 had +47.0 ps of setup and +5.7 ps of hold, where run 018's same report gave
 +28.4 and +7.2 ps; the ECO's route left no violation.
 Its final stage ran too, and the sign-off command's timing group was run
 on the result with its own output folder; the GDS, the other checks and the
 own checks were not run.
-The electrical check fails on the top's scan inputs:
+Without the shift session, the electrical check failed on the top's scan
+inputs:
 
 .. code-block:: text
 
@@ -122,29 +125,38 @@ The electrical check fails on the top's scan inputs:
 Each ``scan_in`` port of a tile's chain has a BUFx2 beside its pin on the
 die's west edge, and that buffer drives the whole wire to its tile, up to
 830 um away.
-No stage of the flow repaired those nets: in trial R the buffers are still
-BUFx2 in the final database.
-In run 018 the same two buffers were BUFx2 up to the routed stage and came
-out of the ECO stage as BUFx3 and BUFx8; why the ECO resized them there and
-not in trial R was not traced.
-The functional constraints hold the scan inputs at 0, so a repair of slew
-and capacitance in the functional mode alone may not see these nets; the
-flow runs no repair_design in the shift mode.
-Until the flow repairs them, a clean ``make signoff`` of commit e397541 is
-expected to fail this check.
-The rest of the timing group passed on trial R (parasitics, slack, corners,
-exceptions, clocks, constrained, sdc), with +47.0 ps of setup and +5.7 ps of
-hold.
+The functional constraints hold the scan inputs at 0, so only the shift
+session repairs these nets; in run 018 it resized 20 buffers.
+A first attempt to mend the miss, a repair_design after the first session's
+hold repair, stopped inside the ECO's incremental global route
+(``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'_08670_/Y' and net '_03080_'``) and was not committed.
 
-One attempt to mend it, a repair_design after the ECO's hold repair (which
-leaves the shift mode's constraints loaded), stopped inside the ECO's
-incremental global route:
+The shift session was then run on trial R's ECO database at 4 threads.
+It found 20 slew violations, resized 18 buffers and inserted 5 buffers on 2
+nets, and its route left no violation.
+On the new final database the timing group failed on one pin:
 
 .. code-block:: text
 
-   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_08670_/Y' and net '_03080_' at grid (20235, 119415): found route to 1 pins, expected 3
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst wire9736/Y 0.3822 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst wire9736/Y 0.3822 ns (at most 0.32)
 
-It was not committed, and the repair of these nets is open.
+``wire9736`` is one of the inserted buffers, a BUFx2 that drives 265 um to
+tile 5's ``scan_in[1]`` (57 fF, 3.8 kOhm once extracted).
+The session times on the parasitics read from the extracted stage, and a
+net that its repair creates has none there: after the repair, STA gave the
+new nets no wire capacitance and their drivers 8 to 19 ps of slew, so
+nothing showed the miss until extraction.
+Commit 62525c7 adds a second round of the shift session on the stage
+extracted again, which repairs only where slew, capacitance or hold still
+fail and otherwise leaves the stage as it was.
+On trial R, the second round started with 1 slew violation, 0 capacitance
+violations and +5.1 ps of hold; with the session's 10% margins it resized
+1 cell and inserted 4 buffers on 3 nets, and its route left no violation.
+On the final database after it, the timing group passed all eight of its
+checks, with +47.0 ps of setup and +5.7 ps of hold.
 
 The router's violations after each iteration of trial R:
 

@@ -44,11 +44,10 @@ Commits 8ff03fb and e397541 change the top's global placement for these
 (`runs/019_placement_buffers.rst`, `runs/020_top_routing.rst`); in a trial at
 e397541's setting the top routed clean, with +47.0 ps of setup and +5.7 ps
 of hold on its extracted parasitics ahead of the ECO, which routed clean.
-On that trial's final database the sign-off command's timing group failed
-the electrical check: the buffers of 18 `scan_in` ports drive their wires to
-the tiles with up to 640.7 ps of slew (limit 320 ps), and no stage of the
-flow repairs those nets.
-No clean `make signoff` has run at commit e397541, so the top of the
+With the ECO's shift-mode session and its second round on the stage
+extracted again (commit 62525c7), the trial's final database passed the
+sign-off command's timing group; the other checks were not run on it.
+No clean `make signoff` has passed since commit e397541, so the top of the
 present RTL is not signed off.
 
 The RTL was frozen at commit fa16e0e.
@@ -159,8 +158,7 @@ Open (see `signoff/pending` and the records of runs 016, 018, 019 and 020):
   at commit 9a4ae30 missed setup by 779.0 ps after its ECO and stopped there
   (see above), and run 020 at commit 8ff03fb did not finish the top's
   detailed routing. The top stays open until a clean `make signoff` at
-  commit e397541 or later passes, and the scan inputs' slew and
-  capacitance, which a trial of that commit's flow failed, are repaired.
+  commit 62525c7 or later passes.
 - Mutant 95 of the tile's draw (the leading-one stage's enable without its
   reset) survives: it changes `egr_data` only from a compute reset to the
   first result, where the interface leaves `egr_data` undefined, so no test
