@@ -1,8 +1,9 @@
 # ECO locking and rerouting
 
 # Run a repair with every placed cell locked, so that only the new buffers
-# move, then reroute the nets of every cell that is new, resized or moved. The
-# repair script runs in the caller's scope and legalizes its own placement.
+# move, legalize the cells that it resized, then reroute the nets of every
+# cell that is new, resized or moved. The repair script runs in the caller's
+# scope and legalizes its own placement.
 # Returns the count of violations that the router leaves.
 proc eco_reroute {label drc_report repair} {
   global fill_cells
@@ -25,9 +26,25 @@ proc eco_reroute {label drc_report repair} {
     }
   }
   uplevel 1 $repair
+
+  # A cell that the repair resized stays where it was, locked, and a wider
+  # master can then overlap its neighbour. Unlock the resized cells alone and
+  # legalize them, then check the placement.
+  set resized 0
+  foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $old_cells [$inst getName]] 0]} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  puts "$label: legalizing $resized resized cells"
+  if {$resized} {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
   # Drop the wires of every net on a cell that is new, resized or moved
   set nets {}
