@@ -41,7 +41,7 @@ module rre_scheduler
 
   logic [SLOTS-1:0]      issue_open;
   logic [SLOTS-1:0]      slot_open;
-  logic [SLOTS-1:0][SLOTS-1:0] older;
+  logic [SLOTS*SLOTS-1:0] older;        // bit a*SLOTS + b: slot a started before slot b
   logic [SLOTS-1:0]      waiting;
   logic [SLOTS-1:0]      eldest;
   logic [LINKS-1:0]      eldest_group;
@@ -160,7 +160,7 @@ module rre_scheduler
     for (int s = 0; s < SLOTS; s++) begin
       eldest[s] = waiting[s];
       for (int other = 0; other < SLOTS; other++) begin
-        if (other != s && waiting[other] && older[other][s]) begin
+        if (other != s && waiting[other] && older[other*SLOTS + s]) begin
           eldest[s] = 1'b0;
         end
       end
@@ -238,11 +238,11 @@ module rre_scheduler
     for (int s = 0; s < SLOTS; s++) begin
       for (int other = 0; other < SLOTS; other++) begin
         if (reset) begin
-          older[s][other] <= s < other;
+          older[s*SLOTS + other] <= s < other;
         end else if (starts && choice_slot == SLOT_BITS'(s)) begin
-          older[s][other] <= 1'b0;
+          older[s*SLOTS + other] <= 1'b0;
         end else if (starts && choice_slot == SLOT_BITS'(other)) begin
-          older[s][other] <= s != other;
+          older[s*SLOTS + other] <= s != other;
         end
       end
     end
