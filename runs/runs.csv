@@ -41,3 +41,12 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 020,e397541,rre_top,global route,12.6,0.0,9.6,0,,,15088,020_top_routing.rst
 020,e397541,rre_top,detailed route,13.0,0.0,9.6,0,0,,15088,020_top_routing.rst
 020,e397541,rre_top,eco,47.0,0.0,5.7,0,0,,15129,020_top_routing.rst
+021,62525c7,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,021_release_run.rst
+021,62525c7,rre_top,placement,30.2,0.0,,,,,11868,021_release_run.rst
+021,62525c7,rre_top,global route,12.6,0.0,9.6,0,,,15088,021_release_run.rst
+021,62525c7,rre_top,detailed route,13.0,0.0,9.6,0,0,,15088,021_release_run.rst
+021,62525c7,rre_top,final,47.0,0.0,5.7,0,0,,15138,021_release_run.rst
+021,54dfc9c,rre_top,placement,78.9,0.0,,,,,11744,021_release_run.rst
+021,54dfc9c,rre_top,clock tree,18.7,0.0,5.6,,,,13755,021_release_run.rst
+021,54dfc9c,rre_top,global route,89.1,0.0,10.0,0,,,14933,021_release_run.rst
+021,54dfc9c,rre_top,detailed route,90.0,0.0,10.0,0,0,,14933,021_release_run.rst

@@ -189,3 +189,35 @@ run,commit,level,stage,threads,wall_s,peak_gb
 018,c4c0f2b,rre_top,6_eco_shift,8,1027,8.72
 018,c4c0f2b,rre_top,final,8,181,2.66
 018,c4c0f2b,rre_top,gds,8,8,0.71
+021,62525c7,rre_tile,1_synth,8,32,0.41
+021,62525c7,rre_tile,2_floorplan,8,5,0.37
+021,62525c7,rre_tile,3_pdn,8,21,0.56
+021,62525c7,rre_tile,4_1_gpl,8,61,0.59
+021,62525c7,rre_tile,4_place,8,35,0.90
+021,62525c7,rre_tile,5_cts,8,510,1.00
+021,62525c7,rre_tile,6_1_grt,8,273,1.76
+021,62525c7,rre_tile,6_route,8,455,6.10
+021,62525c7,rre_tile,6_route_extract,8,7,0.24
+021,62525c7,rre_tile,6_eco,8,304,6.69
+021,62525c7,rre_tile,final,8,69,1.86
+021,62525c7,rre_tile,gds,8,5,0.51
+021,62525c7,rre_tile,abstract_lef,8,3,0.30
+021,62525c7,rre_tile,abstract_ss,8,52,0.70
+021,62525c7,rre_tile,abstract_tt,8,52,0.70
+021,62525c7,rre_tile,abstract_ff,8,53,0.70
+021,62525c7,rre_top,1_synth,8,19,3.49
+021,62525c7,rre_top,2_floorplan,8,5,0.33
+021,62525c7,rre_top,3_pdn,8,122,2.18
+021,62525c7,rre_top,4_1_gpl,8,105,1.42
+021,62525c7,rre_top,4_place,8,127,2.39
+021,62525c7,rre_top,5_cts,8,292,1.10
+021,62525c7,rre_top,6_1_grt,8,617,4.16
+021,62525c7,rre_top,6_route,8,913,8.05
+021,62525c7,rre_top,6_route_extract,8,7,0.32
+021,62525c7,rre_top,6_eco,8,612,8.97
+021,62525c7,rre_top,6_eco_extract,8,7,0.32
+021,62525c7,rre_top,6_eco_shift,8,1203,8.82
+021,62525c7,rre_top,6_eco_shift_extract,8,8,0.32
+021,62525c7,rre_top,6_eco_shift_2,8,1179,8.95
+021,62525c7,rre_top,final,8,234,2.66
+021,62525c7,rre_top,gds,8,13,0.71

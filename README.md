@@ -44,17 +44,35 @@ Commits 8ff03fb and e397541 change the top's global placement for these
 (`runs/019_placement_buffers.rst`, `runs/020_top_routing.rst`); in a trial at
 e397541's setting the top routed clean, with +47.0 ps of setup and +5.7 ps
 of hold on its extracted parasitics ahead of the ECO, which routed clean.
-With the ECO's shift-mode session and its second round on the stage
-extracted again (commit 62525c7), the trial's final database passed the
-sign-off command's timing group; the other checks were not run on it.
-No clean `make signoff` has passed since commit e397541, so the top of the
-present RTL is not signed off.
+Run 021, the clean `make signoff` of commit 62525c7 (which repairs the
+shift mode's scan nets in a second round on the extracted stage), took 150.4
+minutes and signed off the tile again (**SIGNOFF PASS**, 27 checks, figures
+equal to run 018's), but not the top (`runs/021_release_run.rst`):
+the shift repair's second round resized a locked buffer in place, which
+then overlapped a tap cell (the placement check's `legal` item); the top's
+sign-off was killed by the kernel for lack of memory after 12 checks, with
+trials started by hand beside it; and the own check `check-xprop` could not
+compile the packed age matrix in Icarus.
+The top's timing passed in it: +47.0 ps of setup and +5.7 ps of hold.
+The sign-off command, run again on run 021's build for the top alone, passed
+28 checks (rtl, drc, lvs, ir, bench and mutants among them) and failed the
+placement check and the record check, whose wire length differs from the
+figures that run 018 recorded.
+Commit db6da85 legalizes resized cells in the ECO and checks the placement;
+from run 021's routed top it passed the placement and timing groups.
+Commit 54dfc9c declares the matrix as one vector that Icarus elaborates,
+which changes the top's synthesized netlist, so the top is laid out again
+from that commit.
+No clean `make signoff` has signed off the top since release 1.3 (run
+016), so the top of the present RTL is not signed off.
 
 The RTL was frozen at commit fa16e0e.
 The scheduler's choice was changed after the freeze, at commit b40beab, for
 the failing tests `test=out_of_step` and `test=skipped_cycles`: it now
 chooses the open slot whose reduction started first, so that links that
 deliver out of step fall back into step.
+Commits 7a482cb and 54dfc9c change only the declaration of the scheduler's
+age matrix, for the `rtl` check of run 018 and `check-xprop` of run 021.
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
@@ -103,7 +121,8 @@ Closed:
   (`doc/release.rst`).
 - The reference model (`model/`) and its generated special-value cases.
 - The RTL of both levels, frozen at commit fa16e0e, with the scheduler's
-  choice by age after the freeze (commit b40beab).
+  choice by age after the freeze (commit b40beab) and the declaration of its
+  age matrix changed twice (commits 7a482cb and 54dfc9c).
 - The self-checking testbench, with 100% line and branch coverage
   at both levels, including the scheduling tests `test=out_of_step`,
   `test=skipped_cycles`, `test=pause` and `test=starvation`, which ran inside
@@ -143,7 +162,7 @@ Closed:
   the interface defines `egr_data`. Mutant 90 of both draws and the tile's
   92 are caught by the bench, and the top's 95 by `test=age_order`.
 
-Open (see `signoff/pending` and the records of runs 016, 018, 019 and 020):
+Open (see `signoff/pending` and the records of runs 016, 018, 019, 020 and 021):
 
 - The top is not signed off. In run 018 its `rtl` check failed: 73 of 1,071
   registers' next states differ from the RTL, because synthesis took the
@@ -157,8 +176,10 @@ Open (see `signoff/pending` and the records of runs 016, 018, 019 and 020):
   registers item on that commit's synthesized netlist. The layout of run 019
   at commit 9a4ae30 missed setup by 779.0 ps after its ECO and stopped there
   (see above), and run 020 at commit 8ff03fb did not finish the top's
-  detailed routing. The top stays open until a clean `make signoff` at
-  commit 62525c7 or later passes.
+  detailed routing. Run 021 at commit 62525c7 failed the top's placement
+  check on one buffer that the ECO resized in place, and the own check
+  `check-xprop` on the RTL (see above). The top stays open until a clean
+  `make signoff` at commit 54dfc9c or later passes.
 - Mutant 95 of the tile's draw (the leading-one stage's enable without its
   reset) survives: it changes `egr_data` only from a compute reset to the
   first result, where the interface leaves `egr_data` undefined, so no test
@@ -176,6 +197,15 @@ Open (see `signoff/pending` and the records of runs 016, 018, 019 and 020):
   longer rests on these views.
 
 Known weaknesses, not yet mended:
+
+- `make ci` does not run `check-xprop`, so an RTL that Icarus can't
+  compile lands unnoticed until the next `make signoff`: the packed age
+  matrix of commit 7a482cb did, until run 021.
+- The ECO's shift session times a net that its repair creates with no wire
+  parasitics, so a second round on the extracted stage repairs what the
+  first left (run 021: one buffer). A third round is not run; a miss left
+  by the second would show only in the sign-off command's `electrical`
+  check.
 
 - The coverage measure counts few branches (169 at the top), so 100%
   says little about the adders and shifters.
