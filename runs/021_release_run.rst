@@ -109,6 +109,10 @@ Detailed routing of trial 22 left no violation after 4 iterations (2311,
 559, 372, 4 and 0 violations) in 21.5 minutes at 6 threads, with no
 antenna violation, and its stage report gave +90.0 ps of setup and +10.0 ps
 of hold on the global-route estimate.
+On its extracted parasitics, ahead of the ECO's repair, the top had +141.9
+ps of setup and +4.8 ps of hold (run 021: +47.0 and +5.7 ps).
+The ECO, the final stage and the sign-off command were not run on trial 22
+before this record was written.
 
 The rest of the top's sign-off
 ------------------------------

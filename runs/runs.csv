@@ -50,3 +50,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 021,54dfc9c,rre_top,clock tree,18.7,0.0,5.6,,,,13755,021_release_run.rst
 021,54dfc9c,rre_top,global route,89.1,0.0,10.0,0,,,14933,021_release_run.rst
 021,54dfc9c,rre_top,detailed route,90.0,0.0,10.0,0,0,,14933,021_release_run.rst
+021,54dfc9c,rre_top,eco input,141.9,0.0,4.8,0,0,,14933,021_release_run.rst

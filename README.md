@@ -62,7 +62,9 @@ Commit db6da85 legalizes resized cells in the ECO and checks the placement;
 from run 021's routed top it passed the placement and timing groups.
 Commit 54dfc9c declares the matrix as one vector that Icarus elaborates,
 which changes the top's synthesized netlist, so the top is laid out again
-from that commit.
+from that commit; in a trial of it (trial 22, run 021's record) the top
+routed clean, with +141.9 ps of setup and +4.8 ps of hold on its extracted
+parasitics ahead of the ECO.
 No clean `make signoff` has signed off the top since release 1.3 (run
 016), so the top of the present RTL is not signed off.
 
@@ -271,9 +273,10 @@ model's tests, the tile through global placement with its floorplan check
 and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
-It took 51.6 minutes with `CI_CORES=8` from a clean clone of commit e64add5
-with an empty HOME (`.ci/run`), beside a trial of the top's ECO and timing
-checks; the two benches' Verilator builds set its time.
+It took 64.6 minutes with `CI_CORES=6` from a clean clone of commit 54dfc9c
+with an empty HOME (`.ci/run`), beside trials of the top's layout and a
+sign-off run; the two benches' Verilator builds and the top's mutants set its
+time.
 Later commits change only the records and documents.
 
 ## Building
