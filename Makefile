@@ -258,9 +258,12 @@ signoff/rre_top.sources.toml: $(TOP)/power_sources.toml
 	cp $< $@
 
 # Every level to GDS, the sign-off command on each and the project's own checks.
-# The three parts run side by side, each as soon as its views are built: the
-# tile's sign-off beside the top's build, the top's beside the own checks. Each
-# part leaves its log and exit status in build/signoff-logs.
+# The three parts run side by side, each as soon as its inputs are ready: the
+# tile's sign-off beside the top's build, the top's beside the own checks. The
+# top's sign-off starts only once the tile's has ended, since its levels check
+# takes the tile's verdict from build/signoff/rre_tile, and a top started before
+# that verdict was written fails it (run 022). Each part leaves its log and exit
+# status in build/signoff-logs; a part's recipe itself always succeeds.
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 8
@@ -287,7 +290,7 @@ define signoff_part
 endef
 signoff-part-rre_tile: tile-gds tile-abstract
 	$(call signoff_part,signoff run signoff/rre_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_FLAGS),rre_tile)
-signoff-part-rre_top: top-gds signoff/rre_top.sources.toml
+signoff-part-rre_top: top-gds signoff/rre_top.sources.toml signoff-part-rre_tile
 	$(call signoff_part,git diff --exit-code signoff/rre_top.sources.toml \
 	  && signoff run signoff/rre_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS),rre_top)
 signoff-part-own-checks: tile-gds tile-abstract top-gds
