@@ -51,3 +51,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 021,54dfc9c,rre_top,global route,89.1,0.0,10.0,0,,,14933,021_release_run.rst
 021,54dfc9c,rre_top,detailed route,90.0,0.0,10.0,0,0,,14933,021_release_run.rst
 021,54dfc9c,rre_top,eco input,141.9,0.0,4.8,0,0,,14933,021_release_run.rst
+022,61d351f,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,022_release_run.rst
+022,61d351f,rre_top,placement,78.9,0.0,,,,,11744,022_release_run.rst
+022,61d351f,rre_top,global route,89.1,0.0,10.0,0,,,14933,022_release_run.rst
+022,61d351f,rre_top,detailed route,90.0,0.0,10.0,0,0,,14933,022_release_run.rst
+022,61d351f,rre_top,signoff,141.0,0.0,6.3,0,0,,15007,022_release_run.rst

@@ -221,3 +221,35 @@ run,commit,level,stage,threads,wall_s,peak_gb
 021,62525c7,rre_top,6_eco_shift_2,8,1179,8.95
 021,62525c7,rre_top,final,8,234,2.66
 021,62525c7,rre_top,gds,8,13,0.71
+022,61d351f,rre_tile,1_synth,8,37,0.40
+022,61d351f,rre_tile,2_floorplan,8,5,0.37
+022,61d351f,rre_tile,3_pdn,8,19,0.56
+022,61d351f,rre_tile,4_1_gpl,8,60,0.59
+022,61d351f,rre_tile,4_place,8,36,0.89
+022,61d351f,rre_tile,5_cts,8,428,1.00
+022,61d351f,rre_tile,6_1_grt,8,225,1.77
+022,61d351f,rre_tile,6_route,8,426,6.11
+022,61d351f,rre_tile,6_route_extract,8,6,0.24
+022,61d351f,rre_tile,6_eco,8,268,6.63
+022,61d351f,rre_tile,final,8,71,1.87
+022,61d351f,rre_tile,gds,8,5,0.51
+022,61d351f,rre_tile,abstract_lef,8,3,0.30
+022,61d351f,rre_tile,abstract_ss,8,40,0.70
+022,61d351f,rre_tile,abstract_tt,8,40,0.70
+022,61d351f,rre_tile,abstract_ff,8,39,0.70
+022,61d351f,rre_top,1_synth,8,19,3.49
+022,61d351f,rre_top,2_floorplan,8,4,0.33
+022,61d351f,rre_top,3_pdn,8,116,2.18
+022,61d351f,rre_top,4_1_gpl,8,65,1.33
+022,61d351f,rre_top,4_place,8,123,2.39
+022,61d351f,rre_top,5_cts,8,235,1.09
+022,61d351f,rre_top,6_1_grt,8,503,4.16
+022,61d351f,rre_top,6_route,8,901,7.81
+022,61d351f,rre_top,6_route_extract,8,7,0.32
+022,61d351f,rre_top,6_eco,8,1071,8.96
+022,61d351f,rre_top,6_eco_extract,8,9,0.32
+022,61d351f,rre_top,6_eco_shift,8,1278,8.96
+022,61d351f,rre_top,6_eco_shift_extract,8,6,0.32
+022,61d351f,rre_top,6_eco_shift_2,8,898,9.08
+022,61d351f,rre_top,final,8,151,2.66
+022,61d351f,rre_top,gds,8,9,0.71
