@@ -79,7 +79,7 @@ clk    490.9 ps            387.9 ps            332.1 ps
 hclk   67.5 ps             50.4 ps             40.6 ps
 =====  ==================  ==================  ==================
 
-These are the sign-off command's ``clock_arrival`` figures of run 022
+These are the sign-off command's ``clock_arrival`` figures of run 023
 (``clock_arrival_clk_func_SS_ns`` and the rest in
 ``build/signoff/rre_top/report.json``), the same in both modes.
 Each is the mean over the registers of the strip, midway between the early
@@ -87,11 +87,11 @@ and the late arrival with the 5% derates.
 The header of each hand-off constraint file repeats the figure of its corner.
 
 The registers of the array spread over 62.4, 52.1 and 52.4 ps at SS, TT and
-FF, and the latest is clocked 507.8 ps after the ``clk`` pin at SS (run 022,
+FF, and the latest is clocked 507.8 ps after the ``clk`` pin at SS (run 023,
 ``check-skew``, extracted parasitics, no derates).
 The clock tree path of ``clk`` in the top's Liberty model gives the earliest
 and the latest register arrival of the flat block with the 5% derates
-(407.1 and 533.2 ps at SS, rising, on run 022's build).
+(407.1 and 533.2 ps at SS, rising, on run 023's build).
 Balance against the mean above, not against either end.
 
 Port timing
@@ -307,7 +307,7 @@ slew and a 30 fF load, and fails on a difference beyond 8 ps.
 The model is measured on the same flat reading as the comparison, so an error
 of that reading itself would not show.
 On the release run's build the largest difference is given in *Taffrail-RRE
-release notes*. On run 022's build it is the hold check of the ``scan_in``
+release notes*. On run 023's build it is the hold check of the ``scan_in``
 group with the BUFx4 driver and 5 fF, where the model asks 7.9 ps less hold
 than the netlists at SS (6.8 ps at TT, 5.6 ps at FF), so add 8 ps to the hold
 of the ``scan_in`` pins, or time the block from its netlist, SPEF and
@@ -341,7 +341,7 @@ What was not analysed
 ---------------------
 
 The block's sign-off checks cover static timing, slew and load, static IR
-drop, DRC and LVS, and all of them passed at both levels in run 022.
+drop, DRC and LVS, and all of them passed at both levels in run 023.
 The installed tools can't analyse crosstalk, electromigration or antennas in
 this kit, so you must check these on the chip yourself.
 
@@ -374,15 +374,9 @@ block from its GDS if your process has antenna rules.
 Open misses
 -----------
 
-The tile is signed off: one clean ``make signoff`` at commit 61d351f (run
-022) gave SIGNOFF PASS for it, and every one of the project's own checks
-passed in the same make.
-The top passed every check of that run but one, the levels check, which
-failed because make started the top's sign-off before the tile's verdict
-existed; run again on the same build, the levels, power and IR checks
-passed.
-Commit 29aba99 orders the two, and the top stays open until a clean ``make
-signoff`` of it passes at both levels.
+Both levels are signed off: one clean ``make signoff`` at commit 29aba99
+(run 023) gave SIGNOFF PASS for the tile and for the top, and every one of
+the project's own checks passed in the same make.
 The misses below stand in ``signoff/pending`` until they are mended.
 
 Mutant 95 of the tile's draw, the leading-one stage's enable without its
@@ -395,7 +389,7 @@ The tile's Liberty views give each output one clock-to-output arc, which
 lies above both the latest and the earliest path of the tile's netlist.
 Timing the block on those views is therefore pessimistic for setup and
 optimistic for hold on the paths out of a tile, by up to 32.7 ps of hold at
-SS and 15.0 ps at FF on ``egr_data`` and ``refill_out`` (run 022).
+SS and 15.0 ps at FF on ``egr_data`` and ``refill_out`` (run 023).
 The block's own flat timing of both netlists passed on those paths, and the
 top's model is measured on the netlists, but if you time the block on the
 tile's views, allow that margin on the egress and refill outputs.

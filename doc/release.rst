@@ -10,6 +10,83 @@ integration notes*.
 Each release below takes its figures from its own release run, unless a
 row names another run.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 29aba99.
+Its release run, run 023, was one ``make signoff`` from a clean checkout of
+that commit on an empty ``build/``, at 8 threads, beside the locked limits,
+and took 241.5 minutes.
+
+=========================  ==============================
+Level                      Verdict of the release run
+=========================  ==============================
+``rre_tile``               SIGNOFF PASS (27 passed)
+``rre_top``                SIGNOFF PASS (29 passed)
+own checks                 pass (all six)
+=========================  ==============================
+
+Both levels are signed off, with the lock check passing at each, and every
+own check passed in the same make.
+``make handoff`` (27 views, clean manifest), ``make check-netlist-bench``
+(64.000 operands a cycle, a result latency of 13 cycles) and ``make
+check-port-timing`` (failing, below) ran on the release run's build.
+
+The scheduler chooses the open slot whose reduction started first, so links
+that deliver out of step fall back into step: 63.909 operands a cycle with
+one link three cycles late (32.191 with release 1.3's RTL), 63.222 of 63.371
+offered with 1% of each link's cycles skipped, and 63.959 after a 33-cycle
+pause of one link, with a result latency of 13 cycles in each; with the
+links in step it takes 64 operands a cycle.
+No link's oldest entry waits more than 132 choices.
+The interface now gives a register write's ``clk`` window and bounds the
+drain of a link that carries other slots (design review R39 and R40); neither
+is tested directly.
+The top's Liberty model is measured with every tile as its netlist and SPEF,
+and its check compares it with flat timing of both netlists; the largest
+difference is 7.9 ps at SS (limit 8 ps), on the hold of ``scan_in``, where
+the model asks less hold than the netlists.
+
+===========================================  ===========  =============================
+Figure                                       Limit        Value
+===========================================  ===========  =============================
+tile setup slack, func                       0            +19.9 ps
+tile hold slack, FF                          0            +4.3 ps
+tile clock skew                              60 ps        41.0 ps
+top setup slack, func / shift                0            +141.0 / +456.3 ps
+top hold slack, FF, func and shift           0            +6.3 ps
+top slew, SS                                 320 ps       met (287.5 ps)
+clock insertion, SS (check-skew)             595 ps       507.8 ps
+array clock skew, SS / TT / FF (check-skew)  100 ps       62.4 / 52.1 / 52.4 ps
+static IR drop, tile                         0.5%         0.37%
+static IR drop, top, VDD / VSS               2.5%         2.165% / 2.158%
+flat hold across both levels, SS / FF        0            +19.2 / +5.1 ps
+flat stall path into tile 15, SS             0            +320.9 ps
+hand-off model against flat timing           8 ps         7.9 / 6.8 / 5.6 ps
+die area                                     189,972 um2  183,101 um2
+power on the workload, TT                                 217.24 mW (210.36 mW the 16 tiles)
+===========================================  ===========  =============================
+
+Pending in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 46 8
+
+   * - Miss
+     - Figure
+     - Cause
+     - Run
+   * - mutant 95 of the tile's draw
+     - survives the bench
+     - the leading-one stage's enable without its reset changes ``egr_data`` only from a compute reset to the first result, which the interface leaves undefined; proved equal wherever ``egr_data`` is defined
+     - 023
+   * - port timing on the tile's views against flat timing (``make check-port-timing``)
+     - up to 32.7 ps of hold at SS and 15.0 ps at FF on egress and refill out; scan setup 269 to 584 ps
+     - the tile's views give each output one clock-to-output arc, above both the latest and the earliest path of its netlist; the top's model and the flat checks do not rest on the views
+     - 023
+
 Release 1.4
 -----------
 

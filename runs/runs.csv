@@ -56,3 +56,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 022,61d351f,rre_top,global route,89.1,0.0,10.0,0,,,14933,022_release_run.rst
 022,61d351f,rre_top,detailed route,90.0,0.0,10.0,0,0,,14933,022_release_run.rst
 022,61d351f,rre_top,signoff,141.0,0.0,6.3,0,0,,15007,022_release_run.rst
+023,29aba99,rre_tile,signoff,19.9,0.0,4.3,0,0,4942,34063,023_release_run.rst
+023,29aba99,rre_top,placement,78.9,0.0,,,,,11744,023_release_run.rst
+023,29aba99,rre_top,global route,89.1,0.0,10.0,0,,,14933,023_release_run.rst
+023,29aba99,rre_top,detailed route,90.0,0.0,10.0,0,0,,14933,023_release_run.rst
+023,29aba99,rre_top,signoff,141.0,0.0,6.3,0,0,,15007,023_release_run.rst

@@ -23,16 +23,16 @@ rre_top,bench_skipped_cycles_latency_cycles,13
 rre_top,bench_skipped_cycles_offered_per_cycle,63.371
 rre_top,bench_skipped_cycles_taken_per_cycle,63.222
 rre_top,bench_starvation_longest_wait_cycles,131
-rre_top,cell_area_um2,1613.42
+rre_top,cell_area_um2,1623.8
 rre_top,core_area_um2,180069
 rre_top,die_area_um2,183101
 rre_top,excepted_endpoints,350
 rre_top,exceptions,13
-rre_top,hold_slack_ns,0.007155
+rre_top,hold_slack_ns,0.00625
 rre_top,max_delays_ns,1
 rre_top,period_ns,1.176
-rre_top,power_mw,217.387
-rre_top,setup_slack_ns,0.028369
-rre_top,synth_cells,7606
+rre_top,power_mw,217.241
+rre_top,setup_slack_ns,0.140955
+rre_top,synth_cells,7538
 rre_top,timed_endpoints,12266
-rre_top,wire_length_um,131924
+rre_top,wire_length_um,134633

@@ -253,3 +253,35 @@ run,commit,level,stage,threads,wall_s,peak_gb
 022,61d351f,rre_top,6_eco_shift_2,8,898,9.08
 022,61d351f,rre_top,final,8,151,2.66
 022,61d351f,rre_top,gds,8,9,0.71
+023,29aba99,rre_tile,1_synth,8,32,0.40
+023,29aba99,rre_tile,2_floorplan,8,4,0.37
+023,29aba99,rre_tile,3_pdn,8,19,0.56
+023,29aba99,rre_tile,4_1_gpl,8,55,0.59
+023,29aba99,rre_tile,4_place,8,32,0.89
+023,29aba99,rre_tile,5_cts,8,520,0.99
+023,29aba99,rre_tile,6_1_grt,8,225,1.76
+023,29aba99,rre_tile,6_route,8,461,6.03
+023,29aba99,rre_tile,6_route_extract,8,8,0.24
+023,29aba99,rre_tile,6_eco,8,365,6.52
+023,29aba99,rre_tile,final,8,85,1.86
+023,29aba99,rre_tile,gds,8,5,0.51
+023,29aba99,rre_tile,abstract_lef,8,3,0.30
+023,29aba99,rre_tile,abstract_ss,8,44,0.70
+023,29aba99,rre_tile,abstract_tt,8,46,0.70
+023,29aba99,rre_tile,abstract_ff,8,45,0.70
+023,29aba99,rre_top,1_synth,8,21,3.49
+023,29aba99,rre_top,2_floorplan,8,5,0.33
+023,29aba99,rre_top,3_pdn,8,132,2.18
+023,29aba99,rre_top,4_1_gpl,8,139,1.34
+023,29aba99,rre_top,4_place,8,120,2.39
+023,29aba99,rre_top,5_cts,8,257,1.09
+023,29aba99,rre_top,6_1_grt,8,489,4.16
+023,29aba99,rre_top,6_route,8,1393,7.70
+023,29aba99,rre_top,6_route_extract,8,9,0.32
+023,29aba99,rre_top,6_eco,8,972,8.99
+023,29aba99,rre_top,6_eco_extract,8,7,0.32
+023,29aba99,rre_top,6_eco_shift,8,963,8.92
+023,29aba99,rre_top,6_eco_shift_extract,8,7,0.32
+023,29aba99,rre_top,6_eco_shift_2,8,950,9.14
+023,29aba99,rre_top,final,8,162,2.66
+023,29aba99,rre_top,gds,8,9,0.71

@@ -9,33 +9,27 @@ exact and the rounded result does not depend on arrival order.
 The engine is a row of 16 hardened lane tiles (`rre_tile`) with the top's own
 logic (`rre_top`) in a strip at the west end, built in ASAP7 at 850 MHz.
 
-![Routed top level of run 022: the strip at the west end, 16 tiles and the clock tree's guides (cyan)](doc/images/rre_top_final.png)
+![Routed top level of run 023: the strip at the west end, 16 tiles and the clock tree's guides (cyan)](doc/images/rre_top_final.png)
 
 ## Where the block stands
 
-The latest release run is run 022 (`runs/022_release_run.rst`): one `make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 61d351f on
-an empty `build/`, at 8 threads, beside the locked limits, in 242.6 minutes.
-Every figure below comes from it unless a row names another run.
+This is release 1.5 (`doc/release.rst`), commit 29aba99, and every figure
+below comes from its release run, run 023 (`runs/023_release_run.rst`): one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit on
+an empty `build/`, at 8 threads, beside the locked limits, in 241.5
+minutes.
+`make handoff`, `make check-netlist-bench` and `make check-port-timing` ran
+on that run's build.
+Later commits change only the records and documents.
 
-| Part | Verdict in run 022 |
+| Part | Verdict in run 023 |
 |---|---|
 | `rre_tile` | **SIGNOFF PASS**, 27 checks passed |
-| `rre_top` | **SIGNOFF FAIL**, 28 checks passed, `levels` failed |
+| `rre_top` | **SIGNOFF PASS**, 29 checks passed |
 | own checks | PASS, all six |
 
-The top failed only its levels check, which takes the tile's verdict from
-the tile's own sign-off: make started the top's sign-off 2 minutes before
-the tile's verdict was written, so the check found none.
-The same order left the tiles' power out of the top's power and IR checks,
-so their figures in that run (6.9 mW, 0.55%) are wrong; the sign-off
-command, run again on the same build with `--only power,ir,levels`, passed
-all three (217.24 mW, 2.165% of drop).
-Commit 29aba99 makes the top's sign-off wait for the tile's.
-**The top of the present RTL is therefore not signed off** until a clean
-`make signoff` of commit 29aba99 or later passes at both levels; the last
-signed-off top is release 1.3 (run 016, commit 2008af2), whose scheduler
-lost half the throughput on links out of step.
+Both levels are signed off from one clean run, with the lock check passing
+at each.
 
 The RTL was frozen at commit fa16e0e.
 After the freeze, commit b40beab changed the scheduler's choice for the
@@ -51,36 +45,36 @@ named in its commit.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, from the
 sign-off command's runs.
-"Run 022" means its `make signoff`; a named check is an own check of that
+"Run 023" means its `make signoff`; a named check is an own check of that
 make, or a make target run on its build.
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Compute clock, setup, func / shift | 850 MHz (1.176 ns) at SS | tile +19.9 / +5241.3 ps; top +141.0 / +456.3 ps | 022 |
-| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +6.3 ps (func and shift) at FF | 022 |
-| Slew, every pin | 320 ps at SS | met at both levels (top's worst 287.5 ps) | 022 |
-| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 022 |
-| Throughput, links in step | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 022, bench test=workload; check-netlist-bench |
-| Throughput, links out of step | 64 operands a cycle, or what the links offer | 63.909 with link 1 three cycles late; 63.222 of 63.371 offered with 1% of each link's cycles skipped; 63.959 after a 33-cycle pause of one link | 022, bench test=out_of_step, test=skipped_cycles, test=pause |
-| Latency, last contribution to result | 14 cycles at most | 13 (also in each test above) | 022, bench |
-| Wait of a link's oldest entry | none (no starvation) | 132 choices at most by the rule; 131 cycles longest in test=starvation | 022, bench test=starvation |
-| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 022 |
-| Top's own cells | about 14,000 (28,000 at most) | 7,538 at synthesis, 15,007 routed | 022 |
+| Compute clock, setup, func / shift | 850 MHz (1.176 ns) at SS | tile +19.9 / +5241.3 ps; top +141.0 / +456.3 ps | 023 |
+| Hold, every corner and mode | no negative slack | tile +4.3 ps; top +6.3 ps (func and shift) at FF | 023 |
+| Slew, every pin | 320 ps at SS | met at both levels (top's worst 287.5 ps) | 023 |
+| Fabric clock | 500 MHz | met (crossings bounded at 1.0 ns) | 023 |
+| Throughput, links in step | 64 operands a cycle | 64.0 on the RTL and on each level's final netlist; 64.000 on both final netlists together | 023, bench test=workload; check-netlist-bench |
+| Throughput, links out of step | 64 operands a cycle, or what the links offer | 63.909 with link 1 three cycles late; 63.222 of 63.371 offered with 1% of each link's cycles skipped; 63.959 after a 33-cycle pause of one link | 023, bench test=out_of_step, test=skipped_cycles, test=pause |
+| Latency, last contribution to result | 14 cycles at most | 13 (also in each test above) | 023, bench |
+| Wait of a link's oldest entry | none (no starvation) | 132 choices at most by the rule; 131 cycles longest in test=starvation | 023, bench test=starvation |
+| Tile cells | about 28,000 (56,000 at most) | 28,577 at synthesis, 34,063 routed | 023 |
+| Top's own cells | about 14,000 (28,000 at most) | 7,538 at synthesis, 15,007 routed | 023 |
 | Slots per lane | 2 to 5, nearest 28,000 cells | 4 | 001 |
-| Tile utilization | 58% | 58.44% | 022 check-utilization |
-| Channels between tiles | 12 um at most | 9.936 um | 022 check-utilization |
-| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 022 goals |
-| Tile outline | 8,883.4 um2 at most (goal) | 50.976 x 172.8 um, 8,808.7 um2 | 022 goals |
-| Clock insertion, `clk` pin to any register | 595 ps at SS | 507.8 ps | 022 check-skew |
-| Clock skew, array / inside the tile | 100 ps / 60 ps | array 62.4 / 52.1 / 52.4 ps at SS / TT / FF; tile 41.0 ps | 022 check-skew, tile sign-off |
-| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.165% on VDD, 2.158% on VSS | 022; top: `--only power,ir,levels` on run 022's build |
-| SLVT share | 25% of cells at most | 1.75% (9,782 of 560,015 cells) | 022 check-slvt |
-| Line and branch coverage | 90% | 100% / 100% at both levels | 022 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 95%; tile 100% / 85% | 022 |
-| Stall path, flat across both levels | positive slack | +320.9 ps into tile 15 at SS | 022 check-flat |
-| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 022 check-flat |
-| Hand-off model against flat timing | 8 ps | 7.9 / 6.8 / 5.6 ps at SS / TT / FF, each the hold of `scan_in` | 022 build, make handoff |
-| Power on the workload (TT) | none | tile 13.15 mW; top 217.24 mW (210.36 mW the 16 tiles) | 022; top: `--only power,ir,levels` on run 022's build |
+| Tile utilization | 58% | 58.44% | 023 check-utilization |
+| Channels between tiles | 12 um at most | 9.936 um | 023 check-utilization |
+| Die outline | 189,972 um2 at most (goal) | 1,009.2 x 181.4 um, 183,101 um2 | 023 goals |
+| Tile outline | 8,883.4 um2 at most (goal) | 50.976 x 172.8 um, 8,808.7 um2 | 023 goals |
+| Clock insertion, `clk` pin to any register | 595 ps at SS | 507.8 ps | 023 check-skew |
+| Clock skew, array / inside the tile | 100 ps / 60 ps | array 62.4 / 52.1 / 52.4 ps at SS / TT / FF; tile 41.0 ps | 023 check-skew, tile sign-off |
+| Static IR drop | 3% per rail (top 2.5%, tile 0.5%) | tile 0.37%; top 2.165% on VDD, 2.158% on VSS | 023 |
+| SLVT share | 25% of cells at most | 1.75% (9,782 of 560,015 cells) | 023 check-slvt |
+| Line and branch coverage | 90% | 100% / 100% at both levels | 023 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 95%; tile 100% / 85% | 023 |
+| Stall path, flat across both levels | positive slack | +320.9 ps into tile 15 at SS | 023 check-flat |
+| Flat hold across both levels | no negative slack | +19.2 ps at SS, +5.1 ps at FF | 023 check-flat |
+| Hand-off model against flat timing | 8 ps | 7.9 / 6.8 / 5.6 ps at SS / TT / FF, each the hold of `scan_in` | 023 build, make handoff |
+| Power on the workload (TT) | none | tile 13.15 mW; top 217.24 mW (210.36 mW the 16 tiles) | 023 |
 
 ## Status
 
@@ -108,19 +102,19 @@ Closed:
   tile's abstracts written one corner a session at the top's clock slew with
   derated check arcs.
 - `make signoff` as one command from a clean checkout, its three parts side
-  by side, the top's sign-off after the tile's (commit 29aba99).
-- The sign-off of the tile: **SIGNOFF PASS** for `rre_tile` in run 022, with
-  the lock check passing.
-- The own checks of run 022: scan, the four-state check (the whole RTL, the
+  by side, the top's sign-off after the tile's (run 023, 241.5 minutes).
+- The sign-off of both levels: **SIGNOFF PASS** for `rre_tile` and for
+  `rre_top` in run 023, with the lock check passing at each.
+- The own checks of run 023: scan, the four-state check (the whole RTL, the
   tile's RTL, the top's RTL with the tile's netlist, and both netlists), flat
   timing, clock skew, utilization and the SLVT share.
 - `make handoff`, which writes the views for the chip team with a manifest.
   The top's Liberty, a late and an early library a corner, is measured with
   every tile as its netlist and SPEF, and each corner is compared with flat
-  timing of both netlists (run 022's build: largest difference 7.9 ps at SS,
+  timing of both netlists (run 023's build: largest difference 7.9 ps at SS,
   limit 8 ps).
 - `make check-netlist-bench`: the workload and backpressure tests on run
-  022's two final netlists together passed.
+  023's two final netlists together passed.
 - The equivalence proofs of the mutant survivors (`make check-mutants-equiv`):
   mutants 1 and 104 of the top's draw and 105 and 109 of the tile's are
   proved equivalent; mutant 95 of the tile's draw is proved equal wherever
@@ -129,17 +123,13 @@ Closed:
 
 Open (see `signoff/pending` and the records in `runs/`):
 
-- The top is not signed off (see above). In run 022 it failed only `levels`,
-  from the order of make's parts, and every other check passed; commit
-  29aba99 orders the parts, and no clean `make signoff` of it has run to the
-  end.
 - Mutant 95 of the tile's draw (the leading-one stage's enable without its
   reset) survives: it changes `egr_data` only from a compute reset to the
   first result, where the interface leaves `egr_data` undefined, so no test
   written from the interface can catch it. `make check-mutants-equiv` finds
   the difference and proves every output equal wherever `egr_data` is
   defined.
-- `make check-port-timing` fails at SS and FF in both modes on run 022's
+- `make check-port-timing` fails at SS and FF in both modes on run 023's
   build: timing on the tile's views is up to 32.7 ps optimistic for hold on
   egress out and 28.5 ps on refill out at SS (14.8 and 15.0 ps at FF), 4.5 ps
   pessimistic on ingress in, and 269 to 584 ps pessimistic for the scan
@@ -169,7 +159,7 @@ Known weaknesses, not yet mended:
 - The gated strip branch of the top's tree (`pipeline_clk`, 450 registers)
   has a sixth level since the scheduler change, and arrived about 24 ps after
   the free branch at the tree stage of run 018 (7 ps before). Global route
-  inserts 1,178 hold buffers (run 022; 673 in run 016). The cause of the
+  inserts 1,178 hold buffers (run 023; 673 in run 016). The cause of the
   extra level was not traced.
 - The tile's Liberty views give each output one clock-to-output arc, which
   lies above both the latest and the earliest path of the tile's netlist.
@@ -181,13 +171,17 @@ Known weaknesses, not yet mended:
 - The hand-off model and its check read the design flat through the same
   scripts, so an error of that reading would not show in the check. The
   model's clock tree path arcs are not compared.
+- The hand-off libraries are not byte for byte repeatable: from the same
+  netlists and parasitics, runs 022 and 023 wrote the two check groups of
+  `scan_en` (on `clk` and on `hclk`) in the other order in the top's SS and
+  TT libraries, with the same values.
 - Links that send the same slots in different orders issue at most two
   links together, so they reach 32 operands a cycle; the interface claims
   throughput only for links that send the same slot sequence.
 - The top's placement is fragile. From one floorplan, timing-driven global
   placement gave -50.0 ps (run 018), -1,839.5 ps (run 019, stray buffers),
   a cone packed too tightly to route (run 020, without its buffers) and
-  +78.9 ps (run 022). No margin of the strip's placement against such swings
+  +78.9 ps (run 023). No margin of the strip's placement against such swings
   is measured.
 - The tree's height over the tiles is set 6 um above the clock pin, not from
   the open M6 band between the straps, so a grid whose M8 pitch fell below
@@ -205,7 +199,9 @@ Known weaknesses, not yet mended:
   module and scope counts are checked against the tile compiled alone.
 - `make doc/images/rre_top_final.png PICTURE_STAGE=final` in run 022's clone
   started to rebuild the tile's global route, for a reason not traced; the
-  committed picture was drawn by the picture scripts run directly.
+  committed picture was drawn by the picture scripts run directly on run
+  022's final top, and drawn again from run 023's it is byte for byte the
+  same.
 
 ## Tools
 
@@ -227,12 +223,10 @@ model's tests, the tile through global placement with its floorplan check
 and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
-It took 64.6 minutes with `CI_CORES=6` from a clean clone of commit 54dfc9c
-with an empty HOME (`.ci/run`), beside trials of the top's layout and a
-sign-off run; the two benches' Verilator builds and the top's mutants set its
-time.
-Later commits change the records, the documents and the order of `make
-signoff`'s parts, which `make ci` does not use.
+It passed in 64.8 minutes with `CI_CORES=6` from a clean clone of commit
+f2049da with an empty HOME (`.ci/run`), beside a release run; the two
+benches' Verilator builds and the top's mutants set its time.
+Later commits change only the records and documents.
 
 ## Building
 
