@@ -223,9 +223,10 @@ model's tests, the tile through global placement with its floorplan check
 and early sign-off, the top's synthesis with its early sign-off, `signoff run
 --only lock,design,bench,coverage` at each level, and the top's mutants.
 `CI_CORES` (default 14) sets the cores it shares out.
-It passed in 64.8 minutes with `CI_CORES=6` from a clean clone of commit
-f2049da with an empty HOME (`.ci/run`), beside a release run; the two
-benches' Verilator builds and the top's mutants set its time.
+It passed in 74.2 minutes at the default `CI_CORES` from a clean clone of
+commit de0f7cc with an empty HOME (`.ci/run`), on an otherwise idle machine,
+and in 64.8 minutes with `CI_CORES=6` at commit f2049da, beside a release
+run; the two benches' Verilator builds set its time.
 Later commits change only the records and documents.
 
 ## Building
